@@ -195,6 +195,12 @@ lane's registers. This useful skew is checked on its own window, apart from
 the register skew, and adds as much to the read margin. Hold repair on the
 remaining input pins is budgeted at about 600 delay cells.
 
+The DIN register holds four unsaturated 21-bit weights, and the saturation to
+16 bits lies between it and ``A_DIN``. The setup time of ``A_DIN`` is negative
+(-0.94 ns at the slow corner), so the saturation costs the write path nothing,
+and its delay counts toward the pin's hold time. A host word enters that
+register sign-extended, which saturation leaves unchanged.
+
 Budgets at the slow corner, aged
 --------------------------------
 
@@ -293,7 +299,16 @@ RTL freeze
 
 The RTL is frozen at commit e5802bc. Later RTL changes need a reason from a
 timing or sign-off report, a review finding or a failing test, and are
-recorded in the run records.
+recorded in the run records. Those made so far come from the placed timing of
+the frozen RTL (runs ci-freeze and place_fix) and change no behaviour at the
+ports:
+
+* the CDS stage registers the first lane and lane column of each pair with
+  its index, so the column buffer's issue logic has no division by ``LANES``;
+* the column buffer's head data selects take their own copy of the queue
+  flag;
+* each lane's update adders read their own copy of the product registers;
+* the update sums are saturated behind the DIN register (see Memories).
 
 The outline for 53% utilization (cells and macros over the core) is a core of
 2,700 x 1,350 um (ratio 2.0) inside a die of 2,720.16 x 1,372.68 um, that is

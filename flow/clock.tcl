@@ -65,12 +65,12 @@ foreach {spine spine_y members} [list \
                  south $centre_x [expr {($lly + $stack_bottom) / 2}]] \
     b $b_y [list b_west $west_x $b_y b_spine $centre_x $b_y b_east $east_x $b_y \
                  middle $centre_x [expr {($a_top + $b_bottom) / 2}] north $centre_x [expr {($b_top + $ury) / 2}]]] {
-  set buffer [fpr::clock_buffer clk_trunk_$spine $trunk_cell $centre_x $spine_y]
+  set buffer [fpr::clock_buffer clk_trunk_${spine}_cell $trunk_cell $centre_x $spine_y]
   [$buffer findITerm A] connect $root_net
   set spine_net [fpr::new_net clk_trunk_$spine]
   [$buffer findITerm X] connect $spine_net
   foreach {tap x y} $members {
-    set tap_buffer [fpr::clock_buffer clk_tap_$tap $trunk_cell $x $y]
+    set tap_buffer [fpr::clock_buffer clk_tap_${tap}_cell $trunk_cell $x $y]
     [$tap_buffer findITerm A] connect $spine_net
     set tap_net [fpr::new_net clk_tap_$tap]
     [$tap_buffer findITerm X] connect $tap_net

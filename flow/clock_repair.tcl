@@ -65,8 +65,9 @@ estimate_parasitics -placement
 # TREE BALANCE
 # The tree builder balances each tap's tree on its own, and the registers behind a lane clock gate sit a gate
 # and a deeper tree below the others. Each tap's ungated register tree therefore gets delay cells in front of
-# its root buffer until its mean arrival comes within 0.1 ns of the latest tree's mean. A delay cell drives only
-# that buffer's input, since one that drives the tree's first net is slow and breaks the clock slew limit.
+# its root buffer until its mean arrival comes within 0.05 ns of the latest tree's mean. A delay cell drives
+# only that buffer's input, since one that drives the tree's first net is slow and breaks the clock slew
+# limit.
 proc fpr::tree_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -129,7 +130,7 @@ dict for {name iterms} $trees {
   }
   set before [fpr::mean_arrival $iterms]
   set stage 0
-  while {$before ne "" && $latest - [fpr::mean_arrival $iterms] > 0.1 && $stage < 8} {
+  while {$before ne "" && $latest - [fpr::mean_arrival $iterms] > 0.05 && $stage < 8} {
     set deficit [expr {$latest - [fpr::mean_arrival $iterms]}]
     set cell [expr {$deficit > 0.85 ? "sg13g2_dlygate4sd3_1" : $deficit > 0.6 ? "sg13g2_dlygate4sd2_1" :
                     $deficit > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
@@ -137,7 +138,7 @@ dict for {name iterms} $trees {
     set box [$driver getBBox]
     insert_buffer -buffer_cell $cell -load_pins [fpr::sta_pin [$driver findITerm A]] \
       -location [list [fpr::um [$box xMin]] [fpr::um [$box yMin]]] \
-      -buffer_name tree_delay_${name}_$stage -net_name tree_delay_${name}_$stage
+      -buffer_name tree_delay_${name}_$stage -net_name tree_delay_${name}_${stage}_net
     estimate_parasitics -placement
     incr stage
   }
@@ -145,6 +146,20 @@ dict for {name iterms} $trees {
     puts [format "fpr: tree %s of %d registers from %.3f to %.3f ns after %d delay cells, latest tree %.3f ns" \
       $name [llength $iterms] $before [fpr::mean_arrival $iterms] $stage $latest]
   }
+}
+
+# The instance that drives a net, from its pins' directions, since clock nets carry no signal type that
+# isOutputSignal accepts on every database. NULL where no instance drives it.
+proc fpr::output_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # USEFUL SKEW
@@ -178,7 +193,13 @@ foreach macro [fpr::macros] {
   set stage 0
   while {$stage < [fpr::setting FPR_MACRO_TAP_BUFFERS]} {
     insert_buffer -buffer_cell $cell -load_pins $macro_pin -location $location \
-      -buffer_name macro_clock_${lane}_$stage -net_name macro_clock_${lane}_$stage
+      -buffer_name macro_clock_${lane}_$stage -net_name macro_clock_${lane}_${stage}_net
+    if {$stage == 0} {
+      set first [fpr::output_inst [[$macro findITerm A_CLK] getNet]]
+      if {$first eq "NULL"} {
+        utl::warn FLW 962 "lane $lane: no driver found at the macro clock pin after the first buffer"
+      }
+    }
     incr stage
     estimate_parasitics -placement
     set excess [expr {$lane_arrival - [fpr::clock_arrival $macro_pin] - ($early_min + $early_max) / 2}]
@@ -188,6 +209,18 @@ foreach macro [fpr::macros] {
     set cell [expr {$excess > 0.5 ? "sg13g2_dlygate4sd3_1" : $excess > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
   }
   set lead [expr {$lane_arrival - [fpr::clock_arrival $macro_pin]}]
+
+  # A macro whose tap is too late for the window takes its first buffer from the spine net above the tap.
+  if {$lead < $early_min && $first ne "NULL"} {
+    set input [$first findITerm A]
+    set tap [fpr::output_inst [$input getNet]]
+    set spine_net [[$tap findITerm A] getNet]
+    $input disconnect
+    $input connect $spine_net
+    estimate_parasitics -placement
+    set lead [expr {$lane_arrival - [fpr::clock_arrival $macro_pin]}]
+    puts "fpr: lane $lane macro clock moved from [$tap getName] to [$spine_net getName]"
+  }
   puts [format "fpr: lane %d macro clock leads %d registers by %.3f ns after %d buffers" $lane $counted $lead $stage]
   if {$lead < $early_min || $lead > $early_max} {
     utl::warn FLW 961 [format "lane %d macro clock lead %.3f ns is outside %.1f to %.1f ns" $lane $lead $early_min $early_max]
@@ -200,6 +233,12 @@ foreach macro [fpr::macros] {
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+
+# Legalizing the hold buffers can move a cell on a critical path far, so setup gets a second, shorter pass.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 25 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -79,14 +79,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_repair.tcl
+# The hook after global routing repairs timing and then antennas, in place of the stock steps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/route_fill.tcl
 
 # ECO
-# The ECO repairs to a small margin, since its parasitics are extracted ones.
+# The ECO repairs to a small margin, since its parasitics are extracted ones. Its setup repair takes the worst
+# part of the violating endpoints, so that a design still far from closure finishes the stage.
 export FPR_ECO_SETUP_MARGIN = 0.02
 export FPR_ECO_HOLD_MARGIN = 0.02
+export FPR_ECO_TNS_PERCENT = 25
 
 # FINISH
+# Plain fill only. The kit's decap cells break the Metal1 spacing rule next to routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

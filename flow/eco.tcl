@@ -82,6 +82,19 @@ source $::env(FPR_ROOT)/flow/layers.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FPR_ROOT)/flow/sdc/flow.sdc
 
+# NAMES
+# An instance that shares its name with a net cannot be read back from the Verilog netlist, which the trunk
+# buffers of earlier databases did. Such an instance takes the suffix _cell.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+  }
+}
+puts "fpr: $renamed instances renamed apart from their nets"
+
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
@@ -96,8 +109,8 @@ set cells_before [fpr::cells]
 set nets_before [fpr::nets]
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] \
-  -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
+repair_timing -setup -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
+  -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 
 # LEGALIZATION
@@ -125,7 +138,6 @@ check_placement -verbose
 # INCREMENTAL ROUTING
 set touched [fpr::touched_nets $cells_before $nets_before]
 puts "fpr: ECO changed $changed_cells cells and [llength $touched] nets"
-set block [ord::get_db_block]
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

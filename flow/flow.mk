@@ -25,7 +25,7 @@ ORFS = taskset -c $(FPR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 FPR_HASH = $(FPR_PYTHON) scripts/flow/stage_hash.py
 FPR_SDC = $(wildcard flow/sdc/*.sdc)
 
-.PHONY: kit synth floorplan ci-place place cts route final image timing-place timing-cts clock-report flow-clean FORCE
+.PHONY: kit synth floorplan ci-place place cts route final image congestion timing-place timing-cts clock-report flow-clean FORCE
 FORCE:
 
 # KIT
@@ -109,7 +109,7 @@ $(FPR_STAMPS)/groute.done: $(FPR_STAMPS)/groute.hash $(FPR_STAMPS)/cts.done
 route: $(FPR_STAMPS)/route.done
 
 $(FPR_STAMPS)/route.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/route_fill.tcl
+	@$(FPR_HASH) $@ --sections ROUTING FINISH
 
 $(FPR_STAMPS)/route.done: $(FPR_STAMPS)/route.hash $(FPR_STAMPS)/groute.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -128,7 +128,7 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 # ECO
 # The ECO works on the routed database of the base variant and writes the fill stage of its own variant, from
 # which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. Sign-off reads those.
-FPR_ECO_VARIANT = eco
+FPR_ECO_VARIANT ?= eco
 FPR_SETTING = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 FPR_ECO_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO_VARIANT)
 FPR_ECO_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
@@ -149,6 +149,7 @@ $(FPR_ECO_STAMPS)/eco.done: $(FPR_ECO_STAMPS)/eco.hash $(FPR_STAMPS)/finish.done
 	FPR_ECO_INPUT=$(FPR_RESULTS)/6_final.odb FPR_ECO_OUTPUT=$(FPR_ECO_RESULTS)/6_1_fill.odb \
 	  FPR_ECO_REPORTS=$(FPR_ECO_REPORTS) FPR_KIT=$(FPR_KIT) \
 	  FPR_ECO_SETUP_MARGIN=$(call FPR_SETTING,FPR_ECO_SETUP_MARGIN) FPR_ECO_HOLD_MARGIN=$(call FPR_SETTING,FPR_ECO_HOLD_MARGIN) \
+	  FPR_ECO_TNS_PERCENT=$(call FPR_SETTING,FPR_ECO_TNS_PERCENT) \
 	  FPR_REPAIR_ITERATIONS=$(call FPR_SETTING,FPR_REPAIR_ITERATIONS) FILL_CELLS="$(call FPR_SETTING,FILL_CELLS)" \
 	  taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(FPR_ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(FPR_ECO_LOGS)/6_0_eco.log; exit 1; }
@@ -169,7 +170,10 @@ FPR_VIEW = FPR_VIEW_ODB=$(FPR_FINAL).odb FPR_VIEW_DIR=$(FPR_VIEWS) FPR_KIT=$(FPR
 # The trunk report comes from the project's own checks, and the target fails without it.
 FPR_TRUNK_REPORT ?= scripts/checks/trunk_report.py
 
-views: $(FPR_ECO_STAMPS)/eco.done
+# FPR_FINAL and FPR_VIEWS_AFTER can point the views at another database, such as the one before the ECO.
+FPR_VIEWS_AFTER ?= $(FPR_ECO_STAMPS)/eco.done
+
+views: $(FPR_VIEWS_AFTER)
 	rm -rf $(FPR_VIEWS)
 	mkdir -p $(FPR_VIEWS)
 	cp $(FPR_FINAL).gds $(FPR_VIEWS)/gienah_fpr.gds
@@ -212,6 +216,11 @@ image:
 	  taskset -c $(FPR_CPUS) openroad -no_init -exit scripts/flow/write_def.tcl
 	taskset -c $(FPR_CPUS) klayout -zz -r scripts/flow/layout_image.py -rd def_file=$(FPR_WORK)/$(FPR_IMAGE_STAGE).def \
 	  -rd "lefs=$(FPR_IMAGE_LEFS)" -rd lyp=$(FPR_KIT)/sg13g2.lyp -rd png=$(FPR_WORK)/$(FPR_IMAGE_PNG) -rd width=$(FPR_IMAGE_WIDTH)
+
+# CONGESTION MAP
+congestion:
+	taskset -c $(FPR_CPUS) openroad -python -exit scripts/flow/congestion_map.py --odb $(FPR_RESULTS)/5_1_grt.odb \
+	  --png $(FPR_WORK)/congestion_grt.png --scale 4
 
 # TIMING REPORTS
 # Slow corner, aged functional mode, placement parasitics. After the tree the clocks are propagated.

@@ -212,3 +212,34 @@ proc fpr::flop_at {net pin prefix {depth 2}} {
   }
   return ""
 }
+
+# Removes the inner buffers of strings of repair buffers, each of which has a repair buffer for its driver and
+# one for its only load. With nothing to remove it does nothing, since remove_buffers without instances takes
+# out every buffer.
+proc fpr::remove_buffer_strings {} {
+  set inner {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match "*rebuffer*" [lindex $loads 0]] && [string match "*rebuffer*" $driver]} {
+      lappend inner [get_cells [$inst getName]]
+    }
+  }
+  puts "fpr: [llength $inner] buffers inside repair buffer strings"
+  if {[llength $inner] > 0} {
+    rsz::remove_buffers_cmd $inner
+  }
+}

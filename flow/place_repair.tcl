@@ -12,6 +12,18 @@ repair_timing -setup -repair_tns 100 -max_iterations [fpr::setting FPR_REPAIR_IT
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# BUFFER CHAINS
+# Repeated rebuffering of one net leaves strings of single-fanout buffers, up to 34 in a row on a column
+# buffer path (3.9 ns). The buffers inside such a string are removed, its first and last stay, and a second
+# repair then sizes gates without new buffers, which also recovers what legalization moved.
+fpr::remove_buffer_strings
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -repair_tns 100 -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS]
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,5 +1,7 @@
 // Correlated double sampling of the twelve slots of each beat pair.
-module cds (
+module cds #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         core_rst_n,
 
@@ -16,6 +18,8 @@ module cds (
   output logic         cds_valid,
   output logic [155:0] cds_diff,       // d_n in [13n+12:13n], references in slots 8 to 11
   output logic [4:0]   cds_pair,
+  output logic [2:0]   cds_lane,       // lane of the pair's first column, (8 * pair) mod LANES
+  output logic [4:0]   cds_group,      // lane column of that column, (8 * pair) / LANES
   output logic         cds_begin,
   output logic [2:0]   cds_band,
   output logic         cds_mark
@@ -25,6 +29,8 @@ module cds (
   logic [155:0] difference;
   logic [155:0] diff_q;
   logic [4:0]   pair_q;
+  logic [2:0]   lane_q;
+  logic [4:0]   group_q;
   logic [2:0]   band_q;
   logic         valid_q;
   logic         begin_q;
@@ -51,11 +57,17 @@ module cds (
   // The pair index steers the column buffer's lane selection even while no
   // pair is valid, so it is cleared to keep an unknown start out of the issue
   // logic and the lanes' clock-gate enables.
+  // The lane and lane column of the pair's first column are registered with the
+  // pair index, so the column buffer's issue logic needs no division.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      pair_q <= '0;
+      pair_q  <= '0;
+      lane_q  <= '0;
+      group_q <= '0;
     end else if (beat_take && beat_signal) begin
-      pair_q <= beat_pair;
+      pair_q  <= beat_pair;
+      lane_q  <= 3'({beat_pair, 3'b000} % 8'(LANES));
+      group_q <= 5'({beat_pair, 3'b000} / 8'(LANES));
     end
   end
 
@@ -81,6 +93,8 @@ module cds (
   assign cds_valid = valid_q;
   assign cds_diff  = diff_q;
   assign cds_pair  = pair_q;
+  assign cds_lane  = lane_q;
+  assign cds_group = group_q;
   assign cds_begin = begin_q;
   assign cds_band  = band_q;
   assign cds_mark  = mark_q;

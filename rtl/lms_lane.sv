@@ -115,6 +115,10 @@ module lms_lane #(
   logic [30:0] pb_sum_q;
   logic [30:0] pb_carry_q;
   logic [29:0] t_q;
+  logic [27:0] upd_pa_sum_q;  // copies of the products' low bits for the update adders
+  logic [27:0] upd_pa_carry_q;
+  logic [27:0] upd_pb_sum_q;
+  logic [27:0] upd_pb_carry_q;
 
   // update sum and write-back
   logic [15:0] add_a_q;
@@ -122,7 +126,7 @@ module lms_lane #(
   logic [3:0]  prod_step_q [2];  // one copy for each shifter
   logic [7:0]  wb_addr_q;
   logic        wb_ok_q;
-  logic [31:0] din_lo_q;
+  logic [41:0] din_lo_q;      // unsaturated sums of w1, w0
   logic        wb_pend_q;
 
   // pixel
@@ -298,8 +302,9 @@ module lms_lane #(
   logic        ram_write;
   logic [7:0]  ram_addr;
   logic        ram_din_load;
-  logic [63:0] ram_din;
-  logic [63:0] wb_word;
+  logic [83:0] ram_din;       // four 21-bit weights, saturated behind the DIN register
+  logic [83:0] wb_word;
+  logic [83:0] host_din;
 
   assign wb_now      = (prod_kind_q == KIND_UPD23) & wb_ok_q;
   assign wb_req      = wb_now | wb_pend_q;
@@ -316,7 +321,12 @@ module lms_lane #(
   // DIN takes the host word while a host write waits, unless a write-back holds it,
   // so its load enable does not wait for the port decision.
   assign ram_din_load = wb_now | (host_req & host_write_q & ~wb_pend_q);
-  assign ram_din      = wb_now ? wb_word : host_wdata_q;
+  assign ram_din      = wb_now ? wb_word : host_din;
+
+  // A host word enters the wide DIN format sign-extended, so its saturation leaves it unchanged.
+  for (genvar g = 0; g < 4; g++) begin : g_host_din
+    assign host_din[21*g +: 21] = {{5{host_wdata_q[16*g+15]}}, host_wdata_q[16*g +: 16]};
+  end
 
   always_comb begin
     if (demand_rd) begin
@@ -524,7 +534,7 @@ module lms_lane #(
   logic [27:0] adder_b   [4];
   logic        adder_in  [4];
   logic [27:0] adder_sum [4];
-  logic [15:0] new_weight [2];
+  logic [20:0] new_sum   [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_update
     logic [15:0]        weight;
@@ -534,8 +544,8 @@ module lms_lane #(
 
     assign weight = (m == 0) ? add_a_q : add_b_q;
 
-    assign adder_a[m]  = (m == 0) ? pa_sum_q[27:0] : pb_sum_q[27:0];
-    assign adder_b[m]  = (m == 0) ? pa_carry_q[27:0] : pb_carry_q[27:0];
+    assign adder_a[m]  = (m == 0) ? upd_pa_sum_q : upd_pb_sum_q;
+    assign adder_b[m]  = (m == 0) ? upd_pa_carry_q : upd_pb_carry_q;
     assign adder_in[m] = 1'b0;
 
     assign top     = adder_sum[m][27:7];
@@ -545,16 +555,7 @@ module lms_lane #(
     assign adder_b[2+m]  = {7'd0, shifted[20], shifted[20:1]};
     assign adder_in[2+m] = shifted[0];
     assign sum           = adder_sum[2+m][20:0];
-
-    always_comb begin
-      if (sum[20:15] == 6'h00 || sum[20:15] == 6'h3F) begin
-        new_weight[m] = sum[15:0];
-      end else if (sum[20]) begin
-        new_weight[m] = 16'h8000;
-      end else begin
-        new_weight[m] = 16'h7FFF;
-      end
-    end
+    assign new_sum[m]    = sum;
   end
 
   // UPDATE ADDERS
@@ -608,7 +609,7 @@ module lms_lane #(
     end
   end
 
-  assign wb_word = {new_weight[1], new_weight[0], din_lo_q};
+  assign wb_word = {new_sum[1], new_sum[0], din_lo_q};
 
   // UNGATED CONTROL
   logic lane_busy;
@@ -869,6 +870,16 @@ module lms_lane #(
     end
   end
 
+  // The update adders read their own copy of the products, so the product registers do not drive the
+  // residual subtractors and the update adders at once. The copy is a separate process with keep, because
+  // synthesis merges equal registers.
+  (* keep *) always_ff @(posedge lane_clk) begin
+    upd_pa_sum_q   <= product[0][27:0];
+    upd_pa_carry_q <= product[0][58:31];
+    upd_pb_sum_q   <= product[1][27:0];
+    upd_pb_carry_q <= product[1][58:31];
+  end
+
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       lane_pix_valid_q <= 1'b0;
@@ -926,7 +937,7 @@ module lms_lane #(
     end
 
     if (prod_kind_q == KIND_UPD01) begin
-      din_lo_q <= {new_weight[1], new_weight[0]};
+      din_lo_q <= {new_sum[1], new_sum[0]};
     end
   end
 

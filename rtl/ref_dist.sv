@@ -9,6 +9,10 @@ module ref_dist #(
   input  logic                  cds_valid,
   input  logic [155:0]          cds_diff,
   input  logic [4:0]            cds_pair,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]            cds_lane,           // (8 * cds_pair) mod LANES, unused at eight lanes
+  input  logic [4:0]            cds_group,          // (8 * cds_pair) / LANES, unused at eight lanes
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  cds_begin,
   input  logic [2:0]            cds_band,
   input  logic                  cds_mark,
@@ -124,6 +128,7 @@ module ref_dist #(
     logic [2:0]   item_read_q;
     logic [3:0]   item_count_q;
     logic         queued_q;           // the order queue holds an item
+    logic         queued_data_q;      // copy of queued_q for the pair data selects
     logic [1:0]   item_kind_next [DEPTH];
     logic [2:0]   item_band_next [DEPTH];
     logic [3:0]   item_count_next;
@@ -230,8 +235,8 @@ module ref_dist #(
 
     assign head_pair_item = head_valid & (head_kind == ITEM_PAIR);
     assign head_pair      = queued_q ? slot_pair_q[slot_read_q] : cds_pair;
-    assign head_x         = queued_q ? slot_x_q[slot_read_q] : cds_diff[103:0];
-    assign head_ref       = queued_q ? slot_ref_q[slot_read_q] : cds_diff[155:104];
+    assign head_x         = queued_data_q ? slot_x_q[slot_read_q] : cds_diff[103:0];
+    assign head_ref       = queued_data_q ? slot_ref_q[slot_read_q] : cds_diff[155:104];
 
     // NEXT PAIR
     always_comb begin
@@ -253,9 +258,10 @@ module ref_dist #(
 
     // RUN START
     // Each slot keeps the lane and lane column of its next column, so the
-    // run needs no division. An arriving pair gets them from its index.
-    assign in_lane   = 3'({cds_pair, 3'b000} % 8'(LANES));
-    assign in_group  = 5'({cds_pair, 3'b000} / 8'(LANES));
+    // run needs no division. An arriving pair gets them from the CDS stage,
+    // which registers them with its index.
+    assign in_lane   = cds_lane;
+    assign in_group  = cds_group;
     assign run_lane  = queued_q ? slot_lane_q[slot_read_q] : in_lane;
     assign run_group = queued_q ? slot_group_q[slot_read_q] : in_group;
     assign head_left = 4'd8 - 4'(head_column_q);
@@ -395,6 +401,17 @@ module ref_dist #(
     always_ff @(posedge clk) begin
       item_kind_q <= item_kind_next;
       item_band_q <= item_band_next;
+    end
+
+    // The 156-bit head data selects take their own copy of queued_q, so the
+    // issue decision does not wait for that fanout. A separate process with
+    // keep, because synthesis merges equal registers.
+    (* keep *) always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        queued_data_q <= 1'b0;
+      end else begin
+        queued_data_q <= item_count_next != 4'd0;
+      end
     end
 
     // PAIR SLOTS

@@ -7,7 +7,7 @@ module weight_ram (
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic        din_load,
-  input  logic [63:0] din,
+  input  logic [83:0] din,            // four 21-bit weights, each saturated to 16 bits on its way to DIN
   output logic [63:0] dout
 );
 
@@ -15,7 +15,8 @@ module weight_ram (
   logic        wen_q;
   logic        ren_q;
   logic [7:0]  addr_q;
-  logic [63:0] din_q;
+  logic [83:0] din_q;
+  logic [63:0] macro_din;
   logic [63:0] dout_q;
   logic [63:0] macro_dout;
 
@@ -26,7 +27,7 @@ module weight_ram (
       wen_q  <= 1'b0;
       ren_q  <= 1'b0;
       addr_q <= 8'd0;
-      din_q  <= 64'd0;
+      din_q  <= 84'd0;
     end else begin
       men_q <= access;
       wen_q <= access & write;
@@ -49,6 +50,25 @@ module weight_ram (
 
   assign dout = dout_q;
 
+  // DIN SATURATION
+  // The lane's update sums are saturated after the DIN register, which the macro's negative setup time and
+  // its 1 ns hold time at the slow corner leave room for, so the update adders end at a register.
+  for (genvar g = 0; g < 4; g++) begin : g_din
+    logic [20:0] sum;
+
+    assign sum = din_q[21*g +: 21];
+
+    always_comb begin
+      if (sum[20:15] == 6'h00 || sum[20:15] == 6'h3F) begin
+        macro_din[16*g +: 16] = sum[15:0];
+      end else if (sum[20]) begin
+        macro_din[16*g +: 16] = 16'h8000;
+      end else begin
+        macro_din[16*g +: 16] = 16'h7FFF;
+      end
+    end
+  end
+
   // MACRO
   // The clock is the ungated core clock, so the flow can give the macro its early tap
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
@@ -57,7 +77,7 @@ module weight_ram (
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
     .A_ADDR      (addr_q),
-    .A_DIN       (din_q),
+    .A_DIN       (macro_din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),

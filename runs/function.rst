@@ -2,7 +2,7 @@ Function checks
 ===============
 
 ``signoff run signoff/gienah_fpr.toml --only lock,design,bench,mutants,coverage``
-on the frozen RTL, at three points. Run function-3 is the one the README
+on the frozen RTL, at four points. Run function-4 is the one the README
 quotes.
 
 ========== ======== ====== ================ ================ ===============
@@ -11,6 +11,7 @@ run        commit   bench  mutants, all     mutants, control coverage
 function-1 138c61b  pass   27 of 30         16 of 20         98.96%, 98.57%
 function-2 d888097  pass   24 of 30 (fail)  16 of 20         pass
 function-3 6938b04  pass   26 of 30         15 of 20         99.10%, 98.75%
+function-4 (below)  pass   27 of 30         15 of 20         99.11%, 98.75%
 ========== ======== ====== ================ ================ ===============
 
 Coverage is lines, then branches. The lane restructure of d888097 added a
@@ -44,10 +45,11 @@ Survivors left in function-3, with the reason each stays:
 * ``pix_out`` pop at ``out_index_q == 48``: that state is never reached,
   because the row marker closes the row before word 47 loads (coverage shows
   those lines unreached).
-* ``apb_regs`` ``core_rst_apb_n`` in ``weight_done``: a weight read
-  acknowledged in the same edge as a core reset. The specification now says a
-  failed weight read returns 0 and leaves WHOLD, but the bench's WHOLD check
-  for failed reads is still off, so the mutant survives until it is turned on.
+* ``apb_regs`` ``core_rst_apb_n`` in ``weight_done`` (killed in function-4):
+  a weight read acknowledged in the same edge as a core reset. The bench now
+  checks that a failed weight read returns 0 and leaves WHOLD unchanged, and
+  the core reset run sweeps the reset edge over 12 offsets around a read's
+  acknowledge, 8 of which reach the APB side in one edge.
 
 The bar is met with no mutant to spare. Two weaknesses of the bench's
 scoreboard were found on the way and are not fixed: a dropped pair whose
@@ -55,3 +57,10 @@ column met a pending host write is restored to the word from before the host
 write, and a host write that starts after a pair's signal beat but still
 meets its column in the buffer is not treated as racing it. Neither arises in
 the current runs, which send no host traffic during jittered rows.
+
+Run function-4 is the same command after the timing changes of the run
+place_fix and the bench's WHOLD check. The survivors are those of function-3
+less the ``apb_regs`` one. One lead for ``upd_pending_q`` was not tried: a
+repeated write-back that slips between a new column's two update steps would
+write a word that mixes the new high half with the old low half for two
+cycles, which a host read in that gap could see.

@@ -86,7 +86,12 @@ module gienah_fpr_tb;
   longint cycle = 0;
   longint pcycle = 0;
 
-  always @(posedge clk) cycle = cycle + 1;
+  realtime clk_rise_t = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    clk_rise_t = $realtime;
+  end
   always @(posedge apb_pclk) pcycle = pcycle + 1;
 
   // DEVICE UNDER TEST
@@ -321,7 +326,6 @@ module gienah_fpr_tb;
   logic [31:0] model_irq_en = '0;
   logic [31:0] model_wstage = '0;
   logic [31:0] model_whold = '0;
-  bit          model_whold_known = 1;
   int          reg_writes_since_reset = 0;
 
   realtime     history_time [$];
@@ -1108,6 +1112,7 @@ module gienah_fpr_tb;
   int service_weight_read_word;
   logic [63:0] service_weight_read_value;
   bit service_weight_read_err;
+  realtime service_weight_read_low_t;  // negedge that saw pready of the low-half read
   bit service_weight_read_check;
   int service_weight_read_gap;
   string service_weight_read_where;
@@ -1152,16 +1157,16 @@ module gienah_fpr_tb;
         in_reset = !rst_n && ($realtime - core_fall_t > 4 * pclk_period);
         service_weight_read_value = '0;
         apb_xfer(0, waddr(service_weight_read_lane, service_weight_read_word, 0), '0, 4'h0, lo, service_weight_read_err, waits, aborted);
+        service_weight_read_low_t = $realtime;
         if (aborted) disable service_weight_read_body;
         if (service_weight_read_lane >= lanes) begin
           if (!service_weight_read_err || waits != 0 || lo != 0) fail($sformatf("low-half read of lane %0d: pslverr %0d, %0d waits, data %08h", service_weight_read_lane, service_weight_read_err, waits, lo));
         end else if (in_reset) begin
           if (!service_weight_read_err || waits != 0) fail($sformatf("weight read during core reset: pslverr %0d after %0d waits", service_weight_read_err, waits));
-          model_whold_known = 0;
         end else if (service_weight_read_err) begin
           if (epoch == core_epoch && rst_n && !weight_err_ok) fail("weight read gives pslverr without a core reset");
-          model_whold_known = 0;
         end else if (waits > sram_wait_max) sram_wait_max = waits;
+        if (service_weight_read_err && lo != 0) fail($sformatf("failed weight read of lane %0d word %0d returns %08h", service_weight_read_lane, service_weight_read_word, lo));
         if (service_weight_read_gap > 0) wait_pclk(service_weight_read_gap);
         apb_xfer(0, waddr(service_weight_read_lane, service_weight_read_word, 1), '0, 4'h0, hi, e2, waits, aborted);
         if (aborted) disable service_weight_read_body;
@@ -1172,12 +1177,11 @@ module gienah_fpr_tb;
         end
         if (e2) fail("high-half read gives pslverr");
         if (service_weight_read_err) begin
-          if (model_whold_known && hi != model_whold) fail($sformatf("WHOLD changed by a failed read: %08h, expected %08h", hi, model_whold));
+          if (hi != model_whold) fail($sformatf("WHOLD changed by a failed read: %08h, expected %08h", hi, model_whold));
           disable service_weight_read_body;
         end
         if (apb_epoch != apb_epoch_start) disable service_weight_read_body;
         model_whold = hi;
-        model_whold_known = 1;
         service_weight_read_value = {hi, lo};
         if (service_weight_read_check) weight_check(service_weight_read_lane, service_weight_read_word, service_weight_read_value, start, service_weight_read_where);
       end
@@ -2208,7 +2212,6 @@ module gienah_fpr_tb;
     model_irq_en = '0;
     model_wstage = '0;
     model_whold = '0;
-    model_whold_known = 1;
     reg_writes_since_reset = 0;
     history_push();
     for (int i = 0; i < 9; i++) begin
@@ -3225,6 +3228,48 @@ module gienah_fpr_tb;
     check_counters($sformatf("beats at edges%s after rst_n rose", list));
   endtask
 
+  int failed_reads_at_ack = 0;
+
+  // An apb_pclk negedge at a fixed distance after a clk rise, so that an idle
+  // lane answers a weight read in exactly the same time each try.
+  task automatic wait_clock_phase(input real phase);
+    int n = 0;
+    do begin
+      @(negedge apb_pclk);
+      n++;
+    end while (($realtime - clk_rise_t - phase > 0.06 || $realtime - clk_rise_t - phase < -0.06) && n < 4000);
+    if (n >= 4000) fail("bench: no apb_pclk edge at the wanted clk phase");
+  endtask
+
+  // A low-half weight read whose acknowledge reaches the APB side in the same
+  // apb_pclk edge as the core reset. A reference read at the same clock phase
+  // gives the negedge that sees pready. The acknowledge enters its synchronizer
+  // 2.5 apb_pclk before that negedge, and rst_n falls up to one apb_pclk before
+  // this edge, so both synchronizers change in one edge. The read must either
+  // complete normally or return 0 with pslverr and leave WHOLD as it was.
+  task automatic read_meets_core_reset(input int l, input int a, input int b, input real skew);
+    logic [63:0] value;
+    bit err;
+    realtime t0;
+    realtime ready;
+    wait_clock_phase(1.0);
+    t0 = $realtime;
+    weight_read(l, a, value, err, 1, 0, "reference read");
+    if (err) fail("reference weight read gives pslverr");
+    ready = service_weight_read_low_t - t0;
+    weight_read(l, b, value, err, 1, 0, "WHOLD load");
+    wait_clock_phase(1.0);
+    fork
+      weight_read(l, a, value, err, 1, 0, $sformatf("read with core reset at %.1f ns", skew));
+      begin
+        #(ready - 2.5 * pclk_period + skew);
+        core_reset_pulse(min_reset_ns() + 20.0);
+      end
+    join
+    if (err) failed_reads_at_ack++;
+    wait_pclk(8);
+  endtask
+
   task automatic test_core_reset();
     realtime seen;
     bit ok;
@@ -3310,6 +3355,13 @@ module gienah_fpr_tb;
       weight_read(1, 5, value, err, 1, 0, "replay check");
       weight_read(lanes - 1, 9, value, err, 1, 0, "replay check, other word");
     end
+
+    // weight reads acknowledged as the APB side sees the core reset
+    l = rnd_int(0, lanes - 1);
+    weight_write(l, 220, rnd_weights());
+    weight_write(l, 221, {~weight_model[l][220][63:32], rnd32()});
+    for (int k = 0; k < 12; k++) read_meets_core_reset(l, 220, 221, -23.3 + 2.1 * k);
+    note($sformatf("%0d of 12 weight reads with rst_n falling near their acknowledge end with pslverr", failed_reads_at_ack));
 
     // beats around the release
     beats_after_release(0, '{1, 2});

@@ -7,7 +7,8 @@ import odb
 
 # COLOURS
 # Usage over capacity of each global-routing cell, summed over the signal layers: white is empty, yellow is
-# 80%, red is full and dark red is over.
+# 80%, red is full and dark red is over. Cells over a macro are grey, since the router counts its blocked
+# layers as used.
 STOPS = ((0.0, (255, 255, 255)), (0.5, (120, 200, 255)), (0.8, (255, 230, 0)), (1.0, (230, 0, 0)), (1.3, (90, 0, 0)))
 
 
@@ -64,22 +65,35 @@ def main():
         sys.exit("congestion_map: the grid holds no capacity; it was not written by the global router")
 
     # PICTURE
+    grid_x = list(grid.getGridX())
+    grid_y = list(grid.getGridY())
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+    def over_macro(x, y):
+        centre_x = (grid_x[x] + (grid_x[x + 1] if x + 1 < columns else block.getDieArea().xMax())) // 2
+        centre_y = (grid_y[y] + (grid_y[y + 1] if y + 1 < rows else block.getDieArea().yMax())) // 2
+        return any(box.xMin() <= centre_x <= box.xMax() and box.yMin() <= centre_y <= box.yMax() for box in macros)
+
     full = over = 0
     width = columns * options.scale
     height = rows * options.scale
     pixels = [None] * (width * height)
     for y in range(rows):
         for x in range(columns):
-            ratio = usage[y][x] / capacity[y][x] if capacity[y][x] else 0.0
-            full += ratio >= 1.0
-            over += ratio > 1.0
-            shade = colour(ratio)
+            if over_macro(x, y):
+                shade = (170, 170, 170)
+            else:
+                ratio = usage[y][x] / capacity[y][x]
+                full += ratio >= 1.0
+                over += ratio > 1.0
+                shade = colour(ratio)
             for dy in range(options.scale):
                 row = (rows - 1 - y) * options.scale + dy
                 for dx in range(options.scale):
                     pixels[row * width + x * options.scale + dx] = shade
     write_png(options.png, width, height, pixels)
-    print(f"congestion_map: {columns} x {rows} cells, {full} full, {over} over capacity on {' '.join(options.layers)}")
+    print(f"congestion_map: {columns} x {rows} cells, {full} full, {over} over capacity on {' '.join(options.layers)},"
+          f" macros left out")
 
 
 if __name__ == "__main__":

@@ -42,6 +42,8 @@ module colbuf_tb;
   logic                  cds_valid;
   logic [155:0]          cds_diff;
   logic [4:0]            cds_pair;
+  logic [2:0]            cds_lane;
+  logic [4:0]            cds_group;
   logic                  cds_begin;
   logic [2:0]            cds_band;
   logic                  cds_mark;
@@ -126,7 +128,9 @@ module colbuf_tb;
     .row_mark       (row_mark)
   );
 
-  cds u_cds (
+  cds #(
+    .LANES (LANES)
+  ) u_cds (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
     .beat_take   (beat_take),
@@ -139,6 +143,8 @@ module colbuf_tb;
     .cds_valid   (cds_valid),
     .cds_diff    (cds_diff),
     .cds_pair    (cds_pair),
+    .cds_lane    (cds_lane),
+    .cds_group   (cds_group),
     .cds_begin   (cds_begin),
     .cds_band    (cds_band),
     .cds_mark    (cds_mark)
@@ -150,6 +156,8 @@ module colbuf_tb;
     .cds_valid        (cds_valid),
     .cds_diff         (cds_diff),
     .cds_pair         (cds_pair),
+    .cds_lane         (cds_lane),
+    .cds_group        (cds_group),
     .cds_begin        (cds_begin),
     .cds_band         (cds_band),
     .cds_mark         (cds_mark),
