@@ -13,12 +13,11 @@ repair_design
 repair_timing -setup -repair_tns 25 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
 detailed_placement
 
-# The repair buffers can leave a little overflow where hold buffers crowd the macro pin edges. The router
-# then continues, the report lists each overflowing place, and the detailed router resolves them.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# An incremental route after this repair overflowed, so every net is routed again, which takes about three
+# minutes.
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # ANTENNAS
 # Antennas are repaired after timing, because the repair reroutes nets.

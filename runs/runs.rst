@@ -23,7 +23,9 @@ groute_balanced_tree     global route     d888097    -2.79       -870       -0.0
 route_first, 1st         detailed route   d888097    n/a         n/a        n/a        0      0        2,038,536
 route_first, 2nd         GDS              d888097    -2.61       -381       -0.005     0      0        2,055,040
 place_freeze_flow        placement repair e5802bc    -0.81       -125       n/a        n/a    n/a      1,950,949
-place_fix                placement repair this one   -0.14       -1.17      n/a        n/a    n/a      1,966,905
+place_fix                placement repair ab16827    -0.14       -1.17      n/a        n/a    n/a      1,966,905
+groute_base, tree        clock tree       ab16827    -0.23       -3.87      +0.02      n/a    n/a      n/a
+groute_base              global route     ab16827    -2.29       -196       -0.04      0      n/a      n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. The routed figures are the flow's final report, with RC
