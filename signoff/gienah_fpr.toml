@@ -31,12 +31,53 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "shift_fresh"
 sdc = ["flow/sdc/shift_fresh.sdc"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and weight halves are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the interface specification ignores the protection type"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["disp_hsync", "disp_vsync", "disp_de"]
 stages = 3
 reason = "panel timing inputs, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage_q", "u_rst_core_apb.stage_q"]
+modes = ["func", "func_fresh"]
+reason = "core reset port, synchronized into clk and apb_pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_rst_apb.stage_q", "u_rst_apb_core.stage_q"]
+modes = ["func", "func_fresh"]
+reason = "APB reset port, synchronized into apb_pclk and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req_q", "u_apb_regs.snap_req_q", "u_apb_regs.weight_req_q",
+        "u_apb_regs.u_core.cfg_ack", "u_apb_regs.u_core.snap_ack", "u_apb_regs.u_core.weight_ack"]
+reason = "four-phase handshake levels of the settings, the status snapshot and the weight access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_hold_q", "u_apb_regs.weight_hold_q"]
+reason = "settings and weight request held in apb_pclk while the request level crosses, loaded in clk after it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core.snap_hold", "u_apb_regs.u_core.weight_rdata"]
+reason = "status snapshot and read word held in clk while the acknowledge crosses, loaded in apb_pclk after it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
