@@ -6,11 +6,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# BUFFER STRINGS
-# The repair after the clock tree leaves strings of single-fanout repair buffers too, up to 40 in a row (5.8
-# ns) on a column buffer path. Their inner buffers go before the repair here.
-fpr::remove_buffer_strings
-
 # REPAIR
 # Setup repair on global-route parasitics is slow and reads about 0.6 ns worse than extraction, so it works
 # on the worst quarter of the violating endpoints only. It sizes gates without new buffers, which would start

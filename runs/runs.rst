@@ -26,6 +26,7 @@ place_freeze_flow        placement repair e5802bc    -0.81       -125       n/a 
 place_fix                placement repair ab16827    -0.14       -1.17      n/a        n/a    n/a      1,966,905
 groute_base, tree        clock tree       ab16827    -0.23       -3.87      +0.02      n/a    n/a      n/a
 groute_base              global route     ab16827    -2.29       -196       -0.04      0      n/a      n/a
+route_base               GDS              ab16827    -1.13       -112       n/a (104)  0      0        2,122,082
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. The routed figures are the flow's final report, with RC

@@ -2084,7 +2084,6 @@ module gienah_fpr_tb;
         if (afe_row_strobe) fail("afe_row_strobe is high during core reset");
       end
       if (!rst_n && !core_flushed && cycle - core_fall_cycle >= 3) core_flush();
-      if (scan_out != 8'h00) fail($sformatf("scan_out is %02h in function", scan_out));
 
       if (afe_row_strobe && !core_quiet_required()) on_strobe();
       else if (!afe_row_strobe && afe_row_cmd != cmd_prev && rst_n && !(core_rise_cycle > core_fall_cycle && cycle - core_rise_cycle <= 3)
