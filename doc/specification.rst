@@ -240,7 +240,10 @@ spine and in two channels between macro pairs:
   channel B. The middle two macros sit back to back.
 * Each channel holds the lanes whose macros face it. At six lanes, channel A
   is faced by four macros (lanes 0 to 3) and channel B by the two upper
-  macros (lanes 4 and 5); the band above channel B holds logic only. A lane's residual and
+  macros (lanes 4 and 5); the band above channel B holds logic only.
+  Channel A is therefore 560 um high and channel B 300 um, which fills the
+  core's height; with equal channels of 390 um the placer moved a third of
+  lane 2 and most of lane 3 across the stack (run groute_base). A lane's residual and
   update logic lies along its macro's pin edge, with the reference bus along
   the channel centre.
 * The spine holds, from south to north, ``afe_if`` and ``cds`` at the AFE

@@ -31,7 +31,10 @@ export REMOVE_ABC_BUFFERS = 1
 export FPR_CORE_WIDTH ?= 2700
 export FPR_CORE_HEIGHT ?= 1350
 export FPR_SPINE_WIDTH ?= 600
-export FPR_CHANNEL_HEIGHT ?= 390
+# Channel A is faced by four macros at six lanes and channel B by two, with the empty top macro row above it
+# for logic, so channel A is the taller one.
+export FPR_CHANNEL_A_HEIGHT ?= 560
+export FPR_CHANNEL_B_HEIGHT ?= 300
 export FPR_MACRO_HALO ?= 20
 export FPR_PIN_HALO ?= 6
 FPR_MARGIN_X = 10.08

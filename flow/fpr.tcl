@@ -72,22 +72,23 @@ proc fpr::plan {} {
   set macro_height [fpr::um [$master getHeight]]
 
   set spine [fpr::setting FPR_SPINE_WIDTH]
-  set channel [fpr::setting FPR_CHANNEL_HEIGHT]
+  set channel_a [fpr::setting FPR_CHANNEL_A_HEIGHT]
+  set channel_b [fpr::setting FPR_CHANNEL_B_HEIGHT]
   set gap [expr {2 * $row_height}]
 
   set side [expr {floor(($width - 2 * $macro_width - $spine) / 2 / $site_width) * $site_width}]
   set west_x [expr {$llx + $side}]
   set east_x [expr {$urx - $side - $macro_width}]
-  set stack [expr {4 * $macro_height + 2 * $channel + $gap}]
+  set stack [expr {4 * $macro_height + $channel_a + $channel_b + $gap}]
   set south [expr {floor(($height - $stack) / 2 / $row_height) * $row_height}]
   if {$side < 0 || $south < 0} {
     utl::error FLW 904 "core of $width x $height um is too small for the macro stack"
   }
 
   set a_low [expr {$lly + $south}]
-  set a_high [expr {$a_low + $macro_height + $channel}]
+  set a_high [expr {$a_low + $macro_height + $channel_a}]
   set b_low [expr {$a_high + $macro_height + $gap}]
-  set b_high [expr {$b_low + $macro_height + $channel}]
+  set b_high [expr {$b_low + $macro_height + $channel_b}]
 
   return [dict create \
     core [list $llx $lly $urx $ury] site_width $site_width row_height $row_height \

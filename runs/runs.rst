@@ -27,6 +27,9 @@ place_fix                placement repair ab16827    -0.14       -1.17      n/a 
 groute_base, tree        clock tree       ab16827    -0.23       -3.87      +0.02      n/a    n/a      n/a
 groute_base              global route     ab16827    -2.29       -196       -0.04      0      n/a      n/a
 route_base               GDS              ab16827    -1.13       -112       n/a (104)  0      0        2,122,082
+chan_trial               placement repair ab16827    -0.07       -0.51      n/a        n/a    n/a      n/a
+chan_trial, tree         clock tree       ab16827    -1.28       -1.70      +0.02      n/a    n/a      n/a
+chan_trial               global route     7d21871    -0.48       -105       +0.05      0      n/a      n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. The routed figures are the flow's final report, with RC
