@@ -30,7 +30,10 @@ route_base               GDS              ab16827    -1.13       -112       n/a 
 chan_trial               placement repair ab16827    -0.07       -0.51      n/a        n/a    n/a      n/a
 chan_trial, tree         clock tree       ab16827    -1.28       -1.70      +0.02      n/a    n/a      n/a
 chan_trial               global route     7d21871    -0.48       -105       +0.05      0      n/a      n/a
+signoff_base             sign-off         ab16827    -1.743      -409       -0.117     n/a    n/a      2,122,082
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
-Stopped runs are listed with their last figures. The routed figures are the flow's final report, with RC
+Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
+and the records name the flow's commit where it differs. The signoff_base row is the command's own timing
+(slow aged setup, worst hold over all corners and modes). The routed figures are the flow's final report, with RC
 extracted by the kit's rules, both corners loaded. place-l8 ran on the RTL just before commit d26168b, which was not committed at the time of the run. The records are in this folder under the run's name.
