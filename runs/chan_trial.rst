@@ -8,8 +8,7 @@ lanes, channel A is faced by four macros and channel B by two, while both channe
 The floorplan now takes one height for each channel (``FPR_CHANNEL_A_HEIGHT`` and ``FPR_CHANNEL_B_HEIGHT``),
 560 um for channel A and 300 um for channel B, with the empty top macro row above channel B still free for
 logic. The stack then fills the core's height, with the lower macros on its south edge. This run used the
-flow of commit 7d21871 with that change, in a clone with its own build folder, from synthesis to detailed
-routing.
+flow of commit d8d94c8, in a clone with its own build folder, from synthesis to the GDS.
 
 Placement
 ---------
@@ -59,3 +58,48 @@ hold buffers                 746             312
 ``congestion_chan.png`` is its congestion map (3 full cells, none over). Three macro clocks came out of the
 tree outside their early-tap window (lanes 1, 3 and 5 at 0.26, 0.15 and 0.10 ns), because the east taps carry
 the balancing delay cells and the fallback takes the net just above the tap, which is still behind them.
+
+Detailed route
+--------------
+
+The router cleared its markers in eight passes (26,990 down to 0). Two rounds of antenna repair put in 45
+and 3 diodes, with four passes each after them, 42 minutes in all, and fill followed. The flow's final
+report at slow aged, with the kit's RC:
+
+.. code-block:: text
+
+   wns max -0.19
+   tns max -2.59
+   max slew violation count 295
+   max fanout violation count 20
+   setup violation count 47
+   hold violation count 1
+   Design area 2097444 um^2 58% utilization.
+
+=============================== ============= =============
+figure (flow's final report)    route_base    chan_trial
+=============================== ============= =============
+setup WNS / TNS                 -1.13 / -112  -0.19 / -2.6
+setup / hold violations         461 / 104     47 / 1
+slew / fanout violations        597 / 10      295 / 20
+cell and macro area             2,122,082 um2 2,097,444 um2
+router markers, antennas        0, 0          0, 0
+=============================== ============= =============
+
+Sign-off's timing checks (``--only parasitics,corners,slack,electrical,clocks``) on this database:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.52221 ns (at least 0), g_lane[3].u_lane/upd_pa_sum_q[3]$_DFF_P_/Q to
+        g_lane[3].u_lane/u_ram/din_q[47]$_SDFFE_PN0P_/D; 458 of 19431 endpoints miss, by 62.54 ns in all
+   fail setup/func_fresh/slow_1p08V_125C: -0.026945 ns; 1 of 19431 endpoints miss
+   fail setup/shift/slow_1p08V_125C: -0.32267 ns (at least 0), rst_n to u_apb_regs/apb_prdata[20]$_SDFF_PN0_/D
+   fail hold/func/fast_1p32V_m40C: -0.001061 ns; 1 of 19414 endpoints miss
+   fail slew/func/slow_1p08V_125C: 638 pins over; worst g_lane[3].u_lane/u_gate/u_icg/GATE 1.292 ns (at most 0.8)
+   fail fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_0_clk_tap_a_spine_regs/X 16 (at most 8)
+   PASS  corners      18 of 18 items passed, 305 s
+
+Sign-off reads setup 0.33 ns worse than the flow's report, since it takes the extraction rules' maximum RC
+(1.12 times the capacitance) at the slow corner. The worst paths are again the lanes' write-back into
+``din_q``. The ``clocks`` check of that run had not finished when this record was written. The full sign-off run, the
+own checks and the ECO did not run on this database.

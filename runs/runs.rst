@@ -31,6 +31,7 @@ chan_trial               placement repair ab16827    -0.07       -0.51      n/a 
 chan_trial, tree         clock tree       ab16827    -1.28       -1.70      +0.02      n/a    n/a      n/a
 chan_trial               global route     7d21871    -0.48       -105       +0.05      0      n/a      n/a
 signoff_base             sign-off         ab16827    -1.743      -409       -0.117     n/a    n/a      2,122,082
+chan_trial               GDS              ab16827    -0.19       -2.59      n/a (1)    0      0        2,097,444
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
