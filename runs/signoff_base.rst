@@ -30,7 +30,9 @@ sdc, constrained,        pass
 exceptions, clocks
 slack                    fail     13 of 60 items (below)
 electrical               fail     every item: data slew, 2 capacitance and 4 fanout pins
-DRC, LVS                 open     still running when this record was written
+DRC, LVS                 open     running when this record was written: 7 of the 9 DRC deck parts
+                                  had ended with no marker after 80 minutes, two were still running,
+                                  and the layout was extracted for LVS, but not yet compared
 ======================== ======== ==================================================================
 
 .. code-block:: text
