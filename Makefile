@@ -27,9 +27,12 @@ early: ci-place
 ci:
 	bash scripts/ci.sh model-test unit-test function early
 
+# The own checks run even where sign-off fails, and the target then fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/gienah_fpr
-	$(MAKE) own-checks
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gienah_fpr || status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # OWN CHECKS
 include scripts/checks/checks.mk

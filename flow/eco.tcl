@@ -96,11 +96,19 @@ foreach inst [$block getInsts] {
 puts "fpr: $renamed instances renamed apart from their nets"
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $reports/eco_input.spef
-read_spef -corner slow $reports/eco_input.spef
-read_spef -corner fast $reports/eco_input.spef
+# Sign-off's own parasitics of each corner where they are given. With the flow's extraction the lane
+# write-back paths read 0.33 ns more slack than sign-off found, and the repair left them alone.
+set spef_dir [expr {[info exists ::env(FPR_ECO_SPEF_DIR)] ? $::env(FPR_ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $reports/eco_input.spef
+  read_spef -corner slow $reports/eco_input.spef
+  read_spef -corner fast $reports/eco_input.spef
+}
 fpr::report_state "before repair"
 
 # REPAIR
@@ -114,7 +122,8 @@ repair_timing -setup -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
 repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 
 # LEGALIZATION
-# Only new and resized cells move. Every other cell is locked while the placer runs.
+# Only new and resized cells move. Every other cell is locked while the placer runs. A resized capture flop
+# at a macro pin is FIRM, which the placer never moves, so it is freed first.
 set changed_cells 0
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -127,6 +136,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   } else {
     incr changed_cells
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 detailed_placement

@@ -127,7 +127,8 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 
 # ECO
 # The ECO works on the routed database of the base variant and writes the fill stage of its own variant, from
-# which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. Sign-off reads those.
+# which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. Sign-off reads those. The ECO
+# times the base database with the parasitics that sign-off extracts from it.
 FPR_ECO_VARIANT ?= eco
 FPR_SETTING = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 FPR_ECO_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO_VARIANT)
@@ -144,8 +145,13 @@ final: eco
 $(FPR_ECO_STAMPS)/eco.hash: FORCE
 	@$(FPR_HASH) $@ --files flow/eco.tcl flow/fpr.tcl flow/layers.tcl $(FPR_SDC) --sections ECO
 
+FPR_ECO_PARASITICS = build/signoff/eco_input
+
 $(FPR_ECO_STAMPS)/eco.done: $(FPR_ECO_STAMPS)/eco.hash $(FPR_STAMPS)/finish.done
 	mkdir -p $(FPR_ECO_RESULTS) $(FPR_ECO_LOGS) $(FPR_ECO_REPORTS)
+	taskset -c $(FPR_CPUS) signoff run signoff/gienah_fpr.toml --only parasitics -D variant=$(FPR_VARIANT) \
+	  --out $(FPR_ECO_PARASITICS) > $(FPR_ECO_LOGS)/6_0_parasitics.log 2>&1 || { tail -20 $(FPR_ECO_LOGS)/6_0_parasitics.log; exit 1; }
+	FPR_ECO_SPEF_DIR=$(FPR_ECO_PARASITICS)/parasitics \
 	FPR_ECO_INPUT=$(FPR_RESULTS)/6_final.odb FPR_ECO_OUTPUT=$(FPR_ECO_RESULTS)/6_1_fill.odb \
 	  FPR_ECO_REPORTS=$(FPR_ECO_REPORTS) FPR_KIT=$(FPR_KIT) \
 	  FPR_ECO_SETUP_MARGIN=$(call FPR_SETTING,FPR_ECO_SETUP_MARGIN) FPR_ECO_HOLD_MARGIN=$(call FPR_SETTING,FPR_ECO_HOLD_MARGIN) \
