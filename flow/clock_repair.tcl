@@ -21,6 +21,20 @@ proc fpr::clock_arrival {pin} {
   return $arrival
 }
 
+# The instance that drives a net, from its pins' directions, since clock nets carry no signal type that
+# isOutputSignal accepts on every database. NULL where no instance drives it.
+proc fpr::output_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set block [ord::get_db_block]
 set clock_port_net [[[$block findBTerm clk] getNet] getName]
 set early_min 0.3
@@ -60,6 +74,51 @@ dict for {name net_name} $::fpr::macro_clocks {
 # Port budgets and the macro leads follow the built tree, so the SDC is read again first.
 set ::clock_tree_built 1
 source $::env(FPR_SDC_FILE)
+estimate_parasitics -placement
+
+# ROOT FANOUT
+# With repeaters 400 um apart, the tree builder leaves the root buffer of a small tree driving every branch
+# of its last level (16 loads), twice the Liberty limit. Such loads are split by position between new buffers
+# of the driver's size, ahead of the balancing below, which then needs fewer delay cells on those trees.
+set fanout_limit 8
+set crowded {}
+foreach net [$block getNets] {
+  set driver [fpr::output_inst $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match *_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] > $fanout_limit} {
+    lappend crowded [list $driver $loads]
+  }
+}
+set split 0
+foreach entry $crowded {
+  lassign $entry driver loads
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / double([llength $members]))}]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] \
+      -load_pins [lmap load $members {fpr::sta_pin [lindex $load 0]}] \
+      -location [list [fpr::um $x] [fpr::um $y]] -buffer_name clk_split_$split -net_name clk_split_${split}_net
+    incr split
+  }
+  puts "fpr: [$driver getName] drove [llength $loads] loads, now $groups buffers"
+}
 estimate_parasitics -placement
 
 # TREE BALANCE
@@ -148,25 +207,16 @@ dict for {name iterms} $trees {
   }
 }
 
-# The instance that drives a net, from its pins' directions, since clock nets carry no signal type that
-# isOutputSignal accepts on every database. NULL where no instance drives it.
-proc fpr::output_inst {net} {
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # USEFUL SKEW
-# Each macro clock should lead its lane's registers by 0.3 to 0.6 ns. Every macro gets one driver of its own
-# at its clock pin, so that the tap net keeps only buffer loads. Where the lead is still larger, delay cells
-# and buffers go in front of the macro pin one at a time, sized to the excess, until it falls inside the
-# window. Each cell is named, because insert_buffer crashes when it has to make up a name here.
+# Each macro clock should lead its lane's registers by 0.3 to 0.6 ns after routing. Routing took up to 0.3 ns
+# off the leads estimated here, so the target here is 0.45 to 0.6 ns. Every macro gets one driver of its own
+# at its clock pin, so that the tap net keeps only buffer loads. A macro whose tap is too late takes that
+# driver from the spine net, above the tap buffer and the balancing delay cells in front of it. Where the
+# lead is then too large, delay cells go in front of the macro pin one at a time, sized to the excess. Each
+# cell is named, because insert_buffer crashes when it has to make up a name here.
+set lead_min 0.45
+set lead_max $early_max
+set lead_mid [expr {($lead_min + $lead_max) / 2}]
 set registers {}
 foreach pin [sta::all_registers -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -189,39 +239,41 @@ foreach macro [fpr::macros] {
   set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
   set box [[$macro findITerm A_CLK] getBBox]
   set location [list [fpr::um [$box xMin]] [fpr::um [$box yMin]]]
-  set cell sg13g2_buf_4
-  set stage 0
-  while {$stage < [fpr::setting FPR_MACRO_TAP_BUFFERS]} {
-    insert_buffer -buffer_cell $cell -load_pins $macro_pin -location $location \
-      -buffer_name macro_clock_${lane}_$stage -net_name macro_clock_${lane}_${stage}_net
-    if {$stage == 0} {
-      set first [fpr::output_inst [[$macro findITerm A_CLK] getNet]]
-      if {$first eq "NULL"} {
-        utl::warn FLW 962 "lane $lane: no driver found at the macro clock pin after the first buffer"
-      }
-    }
-    incr stage
-    estimate_parasitics -placement
-    set excess [expr {$lane_arrival - [fpr::clock_arrival $macro_pin] - ($early_min + $early_max) / 2}]
-    if {$excess <= $early_max - ($early_min + $early_max) / 2} {
-      break
-    }
-    set cell [expr {$excess > 0.5 ? "sg13g2_dlygate4sd3_1" : $excess > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-  }
+
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $macro_pin -location $location \
+    -buffer_name macro_clock_${lane}_0 -net_name macro_clock_${lane}_0_net
+  set first [fpr::output_inst [[$macro findITerm A_CLK] getNet]]
+  set stage 1
+  estimate_parasitics -placement
   set lead [expr {$lane_arrival - [fpr::clock_arrival $macro_pin]}]
 
-  # A macro whose tap is too late for the window takes its first buffer from the spine net above the tap.
-  if {$lead < $early_min && $first ne "NULL"} {
+  if {$lead < $lead_min && $first ne "NULL"} {
     set input [$first findITerm A]
     set tap [fpr::output_inst [$input getNet]]
-    set spine_net [[$tap findITerm A] getNet]
+    set source_net [[$tap findITerm A] getNet]
+    set upper [fpr::output_inst $source_net]
+    while {$upper ne "NULL" && [string match tree_delay_* [$upper getName]]} {
+      set source_net [[$upper findITerm A] getNet]
+      set upper [fpr::output_inst $source_net]
+    }
     $input disconnect
-    $input connect $spine_net
+    $input connect $source_net
     estimate_parasitics -placement
     set lead [expr {$lane_arrival - [fpr::clock_arrival $macro_pin]}]
-    puts "fpr: lane $lane macro clock moved from [$tap getName] to [$spine_net getName]"
+    puts "fpr: lane $lane macro clock moved from [$tap getName] to [$source_net getName]"
   }
-  puts [format "fpr: lane %d macro clock leads %d registers by %.3f ns after %d buffers" $lane $counted $lead $stage]
+
+  while {$lead > $lead_max && $stage < [fpr::setting FPR_MACRO_TAP_BUFFERS]} {
+    set excess [expr {$lead - $lead_mid}]
+    set cell [expr {$excess > 0.8 ? "sg13g2_dlygate4sd3_1" : $excess > 0.5 ? "sg13g2_dlygate4sd2_1" :
+                    $excess > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins $macro_pin -location $location \
+      -buffer_name macro_clock_${lane}_$stage -net_name macro_clock_${lane}_${stage}_net
+    incr stage
+    estimate_parasitics -placement
+    set lead [expr {$lane_arrival - [fpr::clock_arrival $macro_pin]}]
+  }
+  puts [format "fpr: lane %d macro clock leads %d registers by %.3f ns after %d cells" $lane $counted $lead $stage]
   if {$lead < $early_min || $lead > $early_max} {
     utl::warn FLW 961 [format "lane %d macro clock lead %.3f ns is outside %.1f to %.1f ns" $lane $lead $early_min $early_max]
   }
