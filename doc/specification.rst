@@ -282,6 +282,14 @@ variation split, which timing carries. The macros' early taps are checked on
 their own window. Port registers on one clock stay within 300 ps of their
 mean arrival.
 
+The tree builder's root buffers may not drive more than 8 loads, the Liberty
+limit, so a root with more has its loads split between two buffers. Each
+macro clock is aimed at a lead of 0.45 to 0.6 ns when the tree is built,
+because routing has taken up to 0.3 ns off the estimated leads. A macro whose
+tap is too late takes its clock from the spine net, ahead of the tap buffer
+and its balancing delay cells, and delay cells in front of its pin bring the
+lead back into the window.
+
 Scan
 ----
 

@@ -26,6 +26,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FPR_ROOT)/flow/synth_names.tcl
 
 # FLOORPLAN
 export FPR_CORE_WIDTH ?= 2700

@@ -43,7 +43,7 @@ synth: $(FPR_STAMPS)/synth.done
 
 $(FPR_STAMPS)/synth.hash: FORCE
 	@test -n "$(FPR_RTL_FILES)" || { echo "flow: no RTL files ($(FPR_DESIGN_JSON) missing)"; exit 1; }
-	@$(FPR_HASH) $@ --files $(FPR_RTL_FILES) flow/sdc/flow.sdc --sections DESIGN "LIBRARIES AND CORNERS" SYNTHESIS \
+	@$(FPR_HASH) $@ --files $(FPR_RTL_FILES) flow/sdc/flow.sdc flow/synth_names.tcl --sections DESIGN "LIBRARIES AND CORNERS" SYNTHESIS \
 	  --values LANES=$(LANES)
 
 $(FPR_STAMPS)/synth.done: $(FPR_STAMPS)/synth.hash $(FPR_KIT)/.done

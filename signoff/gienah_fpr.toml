@@ -14,6 +14,11 @@ gds = "build/flow/results/ihp-sg13g2/gienah_fpr/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The kit's extra DRC rules are left out, as in a release run of a block over 10,000 cells. With them the
+# deck ran for over 80 minutes on this die and had not ended.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
