@@ -305,6 +305,11 @@ Sizing
 throughput, ``LANES/4`` pixels per cycle. It is set after the first full-size
 placement, so that the placed cell count comes nearest 31,000.
 
+Synthesis keeps every register of the RTL under its RTL name, and maps the
+small unpacked arrays to one register per element. The copies that the RTL
+keeps for timing would otherwise be merged with their originals. At six lanes
+this costs 822 flops and 2% of the synthesized area.
+
 RTL freeze
 ----------
 

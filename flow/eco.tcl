@@ -116,8 +116,10 @@ remove_fillers
 set cells_before [fpr::cells]
 set nets_before [fpr::nets]
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
+# No repair_design and no setup buffering here. On sign-off's parasitics repair_design split a long net's
+# fanout between buffers whose loads lay 1.5 mm apart, and their slew reached 3 ns after routing. Removing a
+# buffer inside the incremental global route stops the resizer (RSZ-0074).
+repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
   -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 
