@@ -68,7 +68,7 @@ setup, func_fresh slow                   -0.027 ns      -1.153 ns      met
 setup, shift slow                        -0.323 ns      -0.252 ns      met
 hold, worst over modes and corners       -0.001 ns      +0.005 ns      +0.005 ns
 slew pins over 0.8 ns, slow              638            298            613
-fanout pins over 8 (tree roots)          5              not read       5
+fanout pins over 8 (tree roots)          5              5              5
 ======================================== ============== ============== ==============
 
 Hold and the fresh and shift modes are met. The slow-corner slew misses stay, since nothing repairs them
