@@ -116,9 +116,35 @@ remove_fillers
 set cells_before [fpr::cells]
 set nets_before [fpr::nets]
 global_route -start_incremental
-# No repair_design and no setup buffering here. On sign-off's parasitics repair_design split a long net's
-# fanout between buffers whose loads lay 1.5 mm apart, and their slew reached 3 ns after routing. Removing a
-# buffer inside the incremental global route stops the resizer (RSZ-0074).
+
+# SLEW
+# repair_design mends slew and capacitance only. Nets over the fanout limit are held with dont_touch while
+# it runs, because its fanout repair split a long net between buffers whose loads lay 1.5 mm apart.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "fpr: [llength $held] nets over the fanout limit held during repair_design"
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# SETUP AND HOLD
+# Setup is repaired by sizing and pin swaps only. Removing a buffer inside the incremental global route
+# stops the resizer (RSZ-0074).
 repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
   -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose

@@ -74,6 +74,37 @@ fanout pins over 8 (tree roots)          5              5              5
 Hold and the fresh and shift modes are met. The slow-corner slew misses stay, since nothing repairs them
 after routing, and the tree roots belong to the chan_trial tree, built before the root split.
 
+Fourth run: slew repair with the long nets held
+-----------------------------------------------
+
+The fourth run puts ``repair_design`` back ahead of the setup repair, with the 15 nets over the fanout
+limit set dont_touch while it runs, so that it mends slew and capacitance but splits no fanout. It
+buffered 144 nets with 68 buffers, and the ECO changed 371 cells and 966 nets. Its own final report read
+WNS -0.16 ns, TNS -0.46 ns and hold +0.01 ns. Sign-off:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.43495 ns (at least 0), g_lane[5].u_lane/upd_e_q[2]$_DFFE_PP_/Q to
+        g_lane[5].u_lane/upd_pb_sum_q[11]$_DFF_P_/D; 109 of 19431 endpoints miss, by 8.329 ns in all
+   fail slew/func/slow_1p08V_125C: 206 pins over; worst u_pix_out/_11393_/B1 2.093 ns (at most 0.8)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pix_out/wire24832/X 329.8 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 58 pins over; worst u_pix_out/_11393_/B1 1.237 ns (at most 0.8)
+
+======================================== ============== ==============
+sign-off figure                          third run      fourth run
+======================================== ============== ==============
+setup, func slow aged                    -0.367 ns, 195 -0.435 ns, 109
+setup TNS, func slow aged                -14.26 ns      -8.33 ns
+hold, worst over modes and corners       +0.005 ns      +0.005 ns
+slew pins over 0.8 ns, slow / typical    613 / 5        206 / 58
+capacitance pins over, slow              0              2
+======================================== ============== ==============
+
+The fourth run takes the slow-corner slew misses down by two thirds and the failing endpoints by almost
+half, for 0.07 ns more on the worst path and new misses at the typical corner. The worst slew and
+capacitance pins lie on long nets from the lanes into ``u_pix_out``, which need buffering before routing.
+The ECO stage of the flow is now the fourth run.
+
 What was not run
 ----------------
 
