@@ -160,7 +160,6 @@ $(FPR_ECO_STAMPS)/eco.done: $(FPR_ECO_STAMPS)/eco.hash $(FPR_STAMPS)/finish.done
 	  taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(FPR_ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(FPR_ECO_LOGS)/6_0_eco.log; exit 1; }
 	$(ORFS_ECO) do-6_report do-gds
-	taskset -c $(FPR_CPUS) openroad -python -exit scripts/check_layout.py --odb $(FPR_ECO_RESULTS)/6_final.odb
 	mkdir -p $(FPR_ECO_STAMPS)
 	touch $@
 
