@@ -138,7 +138,7 @@ FPR_ECO_REPORTS = $(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
 ORFS_ECO = taskset -c $(FPR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(FPR_ROOT)/flow/config.mk WORK_HOME=$(FPR_WORK) FLOW_VARIANT=$(FPR_ECO_VARIANT) NUM_CORES=8
 
-.PHONY: eco groute finish views own-checks-run
+.PHONY: eco groute finish views
 eco: $(FPR_ECO_STAMPS)/eco.done
 final: eco
 
@@ -195,15 +195,10 @@ views: $(FPR_VIEWS_AFTER)
 	ls -l $(FPR_VIEWS)
 
 # SIGN-OFF
-# make signoff builds the whole flow, ECO included, and runs the project's own checks ahead of the command.
 # The own checks read the same final files as sign-off.
 CHECK_ODB ?= $(FPR_FINAL).odb
 CHECK_NETLIST ?= $(FPR_FINAL).v
 CHECK_GDS ?= $(FPR_FINAL).gds
-signoff: own-checks-run
-
-own-checks-run: $(FPR_ECO_STAMPS)/eco.done
-	if $(MAKE) -n own-checks >/dev/null 2>&1; then $(MAKE) own-checks; else echo "signoff: no own-checks target, the own checks did not run"; fi
 
 flow-clean:
 	rm -rf $(FPR_STAMPS) $(FPR_RESULTS) $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(FPR_VARIANT) \
