@@ -32,9 +32,17 @@ chan_trial, tree         clock tree       ab16827    -1.28       -1.70      +0.0
 chan_trial               global route     7d21871    -0.48       -105       +0.05      0      n/a      n/a
 signoff_base             sign-off         ab16827    -1.743      -409       -0.117     n/a    n/a      2,122,082
 chan_trial               GDS              ab16827    -0.19       -2.59      n/a (1)    0      0        2,097,444
+eco_trials, 3rd          ECO, sign-off    ab16827    -0.367      -14.26     +0.005     0      0        n/a
+eco_trials, 4th          ECO, sign-off    ab16827    -0.435      -8.33      +0.005     0      0        n/a
+clean_pass               placement repair ab16827    -0.30       -7.88      n/a        n/a    n/a      2,018,013
+clean_pass, tree         clock tree       ab16827    -1.06       -5.55      0.00       n/a    n/a      2,107,891
+clean_pass               global route     ab16827    -0.67       -246       -0.00      0      n/a      2,144,999
+clean_pass, base         GDS              ab16827    -0.27       -9.34      n/a (7)    0      0        2,160,620
+clean_pass, ECO          GDS              ab16827    -0.39       -19.89     n/a (12)   0      0        2,162,962
+clean_pass, sign-off     sign-off         ab16827    -0.756      -85.86     -0.039     n/a    10,492   2,162,962
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
 and the records name the flow's commit where it differs. The signoff_base row is the command's own timing
 (slow aged setup, worst hold over all corners and modes). The routed figures are the flow's final report, with RC
-extracted by the kit's rules, both corners loaded. place-l8 ran on the RTL just before commit d26168b, which was not committed at the time of the run. The records are in this folder under the run's name.
+extracted by the kit's rules, both corners loaded. place-l8 ran on the RTL just before commit d26168b, which was not committed at the time of the run. The records are in this folder under the run's name. The eco_trials rows are sign-off's slack on the ECO's output for chan_trial, and the clean_pass sign-off row gives sign-off's own timing and its DRC marker count, where the other rows count the detailed router's markers.
