@@ -111,13 +111,13 @@ measured by the bench and by the column buffer unit test.
 Clocks
 ------
 
-========== ========== ============================= ======================
-clock      port       period                        modes
-========== ========== ============================= ======================
-core       ``clk``    7.30 ns                       func, func_fresh
+========== ============ =========================== ======================
+clock      port         period                      modes
+========== ============ =========================== ======================
+core       ``clk``      7.30 ns                     func, func_fresh
 APB        ``apb_pclk`` 25.0 ns, asynchronous       func, func_fresh
-scan shift both       40.0 ns                       shift, shift_fresh
-========== ========== ============================= ======================
+scan shift both         40.0 ns                     shift, shift_fresh
+========== ============ =========================== ======================
 
 Timing uses 5% on-chip variation, early and late, on cells and nets. The
 aged modes (func, shift) add the 7% aging derate to late cell delays on data,
@@ -254,6 +254,9 @@ spine and in two channels between macro pairs:
   channel A, with the output FIFO at that channel's east end. ``disp_*`` pins
   are at channel B's east end, with their synchronizers. APB, clocks and
   resets are on the north edge, test pins on the west.
+
+No standard cell row crosses a macro, since a row's Metal1 rails would
+touch the macro's own Metal1. The rows end 2.3 um clear of each macro.
 
 Power grid
 ----------

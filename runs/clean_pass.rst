@@ -1,5 +1,5 @@
 Full pass from a clean checkout
-==============================
+===============================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit aa126fa with an empty build folder,
 on eight threads (cores 0 to 7). Before its ECO stage began, the clone was brought to commit 8aa2315, whose
@@ -140,3 +140,43 @@ The second reset run (final netlist) reads ``apb_prdata`` as unknown in its low 
 0.59 ns estimated at the tree), and these clock figures stand on the partial parasitics above. The hand-off
 views were written (``make views``: GDS, LEF, netlist, Liberty and SPEF for the slow and fast corners, SDC
 for the four modes, the trunk report), and the target stops on the trunk rule's failure as designed.
+
+The routed base before the ECO
+------------------------------
+
+To find what the ECO changed, ``signoff run ... --only routing,parasitics,slack,electrical,drc,lvs -D
+variant=base`` ran on the routed base of the same pass, and the own clock checks ran on it with the base's
+parasitics from the ECO's input run (``make check-clock-slew check-clock-skew check-trunk`` with the base
+files and a separate checks folder).
+
+========================== ==================== ====================
+figure                     routed base          after the ECO
+========================== ==================== ====================
+routing                    pass, 0 opens        102 clock nets open
+parasitics                 pass                 102 nets partial
+setup, func slow aged      -0.586 ns, 817       -0.756 ns, 352
+setup, func_fresh          -0.086 ns            -0.200 ns
+setup, shift               -0.641 ns            -0.163 ns
+hold, worst                -0.003 ns (fast)     -0.039 ns (fast)
+slew pins, slow / typical  540 / 0              92 / 37
+DRC                        10,488 markers       10,492 markers
+LVS                        13,642 macro-edge    102 opens, 13,642 macro-edge
+clock insertion, slow aged 2.585 ns             2.309 ns
+clock skew, func slow      0.862 ns             0.890 ns
+macro leads, func slow     0.040 to 0.386 ns    0.159 to 0.241 ns in lanes 2, 4, 5
+========================== ==================== ====================
+
+The opens and the Metal4 and Metal5 markers come from the ECO. On the base, with complete parasitics, the
+macro clocks of lanes 0, 1 and 3 lead by 0.36 to 0.39 ns, and those of lanes 2, 4 and 5 by 0.04, 0.26 and
+0.19 ns, against 0.51 to 0.59 ns estimated when the tree was built. The macro clock nets run from the spine
+to the macro pins, and their routed delay is far above the placement estimate that the tree script uses.
+The ECO resized about 30 flops, so it rewired their leaf clock nets, but it also rewired tap and trunk
+nets with no changed pin (``clk_tap_a_west``: 148 wire elements before, 188 after).
+
+The Metal1 markers and the macro-edge faults are the same on the base (6,860 M1.b and 3,628 M1.e; the
+ECO adds 4 M4.b on clock nets). Their cause is the floorplan: cut_rows left the six lowest rows (ROW_0 to
+ROW_5, y = 11.34 to 34.02 um) whole across lanes 0 and 1's macros, which stand on the core's south edge,
+and the power grid drew their Metal1 rails across the macros. Rows 6 and up are cut 2.3 um clear of each
+macro. Commit 38fda58 splits those rows in the same way after the tap stage and adds a rows check to the
+floorplan check, which fails on the placed databases of this run and of chan_trial (12 crossings) and
+passes on the tap stage rebuilt with the split. That floorplan has not been placed or routed yet.
