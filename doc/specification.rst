@@ -255,8 +255,10 @@ spine and in two channels between macro pairs:
   are at channel B's east end, with their synchronizers. APB, clocks and
   resets are on the north edge, test pins on the west.
 
-No standard cell row crosses a macro, since a row's Metal1 rails would
-touch the macro's own Metal1. The rows end 2.3 um clear of each macro.
+No standard cell row may cross a macro, since a row's Metal1 rails would
+touch the macro's own Metal1. The rows end 2.3 um clear of each macro, but
+the six lowest rows still cross the two macros on the core's south edge (see
+the README).
 
 Power grid
 ----------

@@ -177,6 +177,16 @@ The Metal1 markers and the macro-edge faults are the same on the base (6,860 M1.
 ECO adds 4 M4.b on clock nets). Their cause is the floorplan: cut_rows left the six lowest rows (ROW_0 to
 ROW_5, y = 11.34 to 34.02 um) whole across lanes 0 and 1's macros, which stand on the core's south edge,
 and the power grid drew their Metal1 rails across the macros. Rows 6 and up are cut 2.3 um clear of each
-macro. Commit 38fda58 splits those rows in the same way after the tap stage and adds a rows check to the
-floorplan check, which fails on the placed databases of this run and of chan_trial (12 crossings) and
-passes on the tap stage rebuilt with the split. That floorplan has not been placed or routed yet.
+macro. Commit 38fda58 split those rows in the same way after the tap stage and added a rows check to the
+floorplan check, which failed on the placed databases of this run and of chan_trial (12 crossings) and
+passed on the tap stage rebuilt with the split. CI on that commit then failed in the floorplan's power
+grid check:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance g_lane\[0\].u_lane/u_ram/u_macro_141/VDD at location (780.993um, 15.021um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The macros' VDD pin shapes near y = 15 um had been joined to the grid only through the Metal1 rails that
+crossed the macros. Commit 6b82236 reverts the split and the check, so the rows and their DRC and LVS
+faults stand until the macro grid reaches those pins.
