@@ -190,3 +190,23 @@ grid check:
 The macros' VDD pin shapes near y = 15 um had been joined to the grid only through the Metal1 rails that
 crossed the macros. Commit 6b82236 reverts the split and the check, so the rows and their DRC and LVS
 faults stand until the macro grid reaches those pins.
+
+ECO probe without edits
+-----------------------
+
+The ECO script ran once more on the routed base with its repair steps taken out (a scratch copy, eight
+threads). It changed 0 cells and 0 nets, yet its detailed route began from scratch and found 202 spacing
+markers on Metal4 (90) and Metal5 (112) in its first pass on a database that the flow had left clean, and
+its final report read hold -0.11 ns. Sign-off's parasitics check on the result:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 294 s
+        fail slow_1p08V_125C: 102 of 107469 loaded nets have no or partial parasitics (unrouted or open?):
+        clk_tap_b_east, clk_tap_a_east, clk_trunk, clk_tap_a_west, clk_tap_b_west and 97 more
+
+So the open clock nets come from the ECO session's detailed route itself, not from its edits. That route
+redoes every net, and the flow's own route of the same database left these nets connected, so the ECO
+session routes the clock nets with something other than the flow's settings (the guides, the layer range
+of the clock nets or the router's options), which was not traced further.
+
