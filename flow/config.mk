@@ -91,11 +91,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # ECO
-# The ECO repairs to a small margin, since its parasitics are extracted ones. Its setup repair takes the worst
-# part of the violating endpoints, so that a design still far from closure finishes the stage.
+# The ECO repairs to a small margin, since its parasitics are extracted ones. Its setup repair takes every
+# violating endpoint (the routed base of run closure_a missed setup at 99 endpoints).
 export FPR_ECO_SETUP_MARGIN = 0.02
 export FPR_ECO_HOLD_MARGIN = 0.02
-export FPR_ECO_TNS_PERCENT = 25
+export FPR_ECO_TNS_PERCENT = 100
 
 # FINISH
 # Plain fill only. The kit's decap cells break the Metal1 spacing rule next to routed wires.

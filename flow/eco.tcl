@@ -1,5 +1,6 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
 source $::env(FPR_ROOT)/flow/detail_route.tcl
+source $::env(FPR_ROOT)/flow/eco_routes.tcl
 
 proc fpr::report_state {label} {
   puts "fpr: ECO timing $label"
@@ -100,6 +101,71 @@ proc fpr::report_markers {report held} {
   }
 }
 
+# The nets whose wires changed since a snapshot of fpr::wire_digests but which the ECO neither edited nor
+# freed, each with the shapes it lost and gained (the first three).
+proc fpr::outside_changes {before rerouted label} {
+  set edited [dict create]
+  foreach name $rerouted {
+    dict set edited $name 1
+  }
+  set changed [fpr::changed_wires $before]
+  set outside {}
+  foreach name $changed {
+    if {![dict exists $edited $name]} {
+      lappend outside $name
+    }
+  }
+  puts "fpr: $label: the wires of [llength $changed] nets changed, [llength $outside] of them outside the nets\
+    that the ECO edited or freed"
+  foreach name [lrange $outside 0 2] {
+    lassign [fpr::wire_difference $before $name] lost gained
+    puts "fpr: $name lost [llength $lost] shapes: [lrange $lost 0 5]"
+    puts "fpr: $name gained [llength $gained] shapes: [lrange $gained 0 5]"
+  }
+  return $outside
+}
+
+# Hold delay cells on paths that miss setup, stepped down the delay ladder while every path through them
+# keeps the hold margin. Hold repair earlier in the flow placed two long delay cells on each of some input
+# paths whose hold then had 0.5 ns to spare at the fast corner on sign-off's parasitics, and whose setup
+# failed by 0.17 ns. The resizer's setup repair sizes gates and never shortens a delay cell, and removing a
+# buffer inside the incremental global route stops it (RSZ-0074), so the delay cells are stepped down here.
+proc fpr::trim_hold_delays {hold_margin} {
+  set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  set db [ord::get_db]
+  set trimmed 0
+  set steps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[get_property $output slack_max] >= 0} {
+      continue
+    }
+    set stepped 0
+    while {$index < [llength $ladder] - 1} {
+      set before [$inst getMaster]
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+      if {[get_property $output slack_min] < $hold_margin} {
+        $inst swapMaster $before
+        break
+      }
+      incr index
+      incr stepped
+      if {[get_property $output slack_max] >= 0} {
+        break
+      }
+    }
+    if {$stepped} {
+      incr trimmed
+      incr steps $stepped
+    }
+  }
+  puts "fpr: $trimmed hold delay cells on setup misses stepped down the delay ladder by $steps steps"
+}
+
 # CORNERS
 set kit $::env(FPR_KIT)
 set reports $::env(FPR_ECO_REPORTS)
@@ -182,6 +248,9 @@ foreach net $held {
 }
 
 # SETUP AND HOLD
+if {$edits} {
+  fpr::trim_hold_delays [fpr::setting FPR_ECO_HOLD_MARGIN]
+}
 # Setup is repaired by sizing and pin swaps only. Removing a buffer inside the incremental global route
 # stops the resizer (RSZ-0074).
 if {$edits} {
@@ -240,6 +309,7 @@ if {[llength $touched]} {
   detailed_route {*}$route_args
   fpr::report_markers $reports/eco_route_drc.rpt $held
   fpr::release_routes $held
+  fpr::outside_changes $wires_before $rerouted "first route"
 } else {
   puts "fpr: no net to route"
 }
@@ -271,19 +341,7 @@ if {[check_antennas]} {
 check_antennas -report_file $reports/eco_antennas.log
 
 # UNCHANGED WIRES
-set changed [fpr::changed_wires $wires_before]
-set edited [dict create]
-foreach name $rerouted {
-  dict set edited $name 1
-}
-set outside {}
-foreach name $changed {
-  if {![dict exists $edited $name]} {
-    lappend outside $name
-  }
-}
-puts "fpr: ECO changed the wires of [llength $changed] nets, [llength $outside] of them outside the nets it\
-  edited or freed"
+set outside [fpr::outside_changes $wires_before $rerouted "ECO"]
 if {[llength $outside]} {
   utl::error FLW 910 "ECO changed wires it neither edited nor freed: [lrange $outside 0 9]"
 }

@@ -143,7 +143,7 @@ eco: $(FPR_ECO_STAMPS)/eco.done
 final: eco
 
 $(FPR_ECO_STAMPS)/eco.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/eco.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl $(FPR_SDC) --sections ECO ROUTING
+	@$(FPR_HASH) $@ --files flow/eco.tcl flow/eco_routes.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl $(FPR_SDC) --sections ECO ROUTING
 
 FPR_ECO_PARASITICS = build/signoff/eco_input
 

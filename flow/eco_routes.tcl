@@ -1,0 +1,203 @@
+namespace eval fpr {}
+
+# ECO ROUTES
+# Procedures that the ECO uses to route only the nets it changed. The router's own settings stay in
+# flow/detail_route.tcl, which the route stage reads too.
+
+# HELD ROUTES
+# The detailed router reads an existing wire at the layer's default width, so a clock net routed under the
+# double-width rule comes back narrow and is ripped and rerouted, and the router then rips its neighbours too.
+# While the ECO routes, every routed net that it did not change is therefore held as a special net whose
+# shapes are copies of its wire. The router treats them as fixed and leaves the net's own wire untouched.
+# A held net loses its route guides, which the router would otherwise try to connect to its pins, and its
+# wire is detached until the route ends, because the router destroys the wire of every net when it writes
+# its result. Pin access is computed beforehand for the whole design, since the router's own pin access left
+# the pins of held nets without an access point in the database (DRT-0300).
+# A net whose wire crosses one of the given regions (the new, moved or resized cells) stays free as well,
+# because it can short a new pin, and the router may move it. Double-width nets are always held.
+proc fpr::hold_routes {free_names {regions {}}} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach name $free_names {
+    dict set free $name 1
+  }
+  set bin 20000
+  set bins [dict create]
+  foreach region $regions {
+    lassign $region x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend bins $i,$j $region
+      }
+    }
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set held {}
+  set ::fpr::neighbours {}
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    set crossing 0
+    set wide [expr {[$net getNonDefaultRule] ne "NULL"}]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set point [$item cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via $via [$point getX] [$point getY]]
+        } else {
+          lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        if {!$wide && !$crossing && [dict size $bins]} {
+          set x1 [$shape xMin]
+          set y1 [$shape yMin]
+          set x2 [$shape xMax]
+          set y2 [$shape yMax]
+          for {set i [expr {$x1 / $bin}]} {!$crossing && $i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {!$crossing && $j <= $y2 / $bin} {incr j} {
+              if {![dict exists $bins $i,$j]} {
+                continue
+              }
+              foreach region [dict get $bins $i,$j] {
+                lassign $region rx1 ry1 rx2 ry2
+                if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+                  set crossing 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      lappend ::fpr::neighbours [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+      }
+      incr boxes
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "fpr: [llength $held] routed nets held with $boxes shapes, [dict size $free] nets free and\
+    [llength $::fpr::neighbours] neighbours of changed cells free"
+  return $held
+}
+
+# The outlines of the cells that are new or changed since a snapshot of fpr::cells, widened by a margin.
+proc fpr::changed_regions {cells_before {margin 1.0}} {
+  set regions {}
+  set grow [fpr::dbu $margin]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      set box [$inst getBBox]
+      lappend regions [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  return $regions
+}
+
+proc fpr::release_routes {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Each signal net's wire as the sorted list of its shapes (layer or via, and box), to show which wires a step
+# changed. A wire compares by its geometry and not by its encoding, since a tool may encode the same shapes
+# in another order.
+proc fpr::wire_digests {} {
+  set digests [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    set shapes {}
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set kind "via [$via getName]"
+          } else {
+            set kind "wire [[$shape getTechLayer] getName]"
+          }
+          lappend shapes "$kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+      }
+    }
+    dict set digests [$net getName] [lsort -unique $shapes]
+  }
+  return $digests
+}
+
+proc fpr::changed_wires {before} {
+  set changed {}
+  dict for {name data} [fpr::wire_digests] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $data} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# The shapes that a net's wire lost and gained since a snapshot of fpr::wire_digests, in database units.
+proc fpr::wire_difference {before name} {
+  set now [dict get [fpr::wire_digests] $name]
+  set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+  set lost {}
+  foreach shape $old {
+    if {$shape ni $now} {
+      lappend lost $shape
+    }
+  }
+  set gained {}
+  foreach shape $now {
+    if {$shape ni $old} {
+      lappend gained $shape
+    }
+  }
+  return [list $lost $gained]
+}
