@@ -1,6 +1,7 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
 source $::env(FPR_ROOT)/flow/detail_route.tcl
 source $::env(FPR_ROOT)/flow/eco_routes.tcl
+source $::env(FPR_ROOT)/flow/clock_balance.tcl
 
 proc fpr::report_state {label} {
   puts "fpr: ECO timing $label"
@@ -245,6 +246,18 @@ if {$edits} {
 }
 foreach net $held {
   $net setDoNotTouch 0
+}
+
+# MACRO CLOCK LEADS
+# Each macro's clock delay cells step along the macro ladder on sign-off's parasitics until the macro leads
+# its lane's registers by 0.35 to 0.55 ns, as at global route. On closure_a, lane 2's lead fell from 0.352 ns
+# at global route to 0.254 ns on the routed base.
+if {$edits} {
+  set registers [fpr::lane_registers]
+  foreach macro [fpr::macros] {
+    lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {}] lead steps
+    puts [format "fpr: lane %d macro clock leads by %.3f ns after %d steps" [fpr::lane_of $macro] $lead $steps]
+  }
 }
 
 # SETUP AND HOLD

@@ -100,7 +100,7 @@ $(FPR_STAMPS)/cts.done: $(FPR_STAMPS)/cts.hash $(FPR_STAMPS)/place.done
 groute: $(FPR_STAMPS)/groute.done
 
 $(FPR_STAMPS)/groute.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/fpr.tcl --sections ROUTING
+	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/fpr.tcl --sections ROUTING
 
 $(FPR_STAMPS)/groute.done: $(FPR_STAMPS)/groute.hash $(FPR_STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
@@ -143,7 +143,7 @@ eco: $(FPR_ECO_STAMPS)/eco.done
 final: eco
 
 $(FPR_ECO_STAMPS)/eco.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/eco.tcl flow/eco_routes.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl $(FPR_SDC) --sections ECO ROUTING
+	@$(FPR_HASH) $@ --files flow/eco.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl $(FPR_SDC) --sections ECO ROUTING
 
 FPR_ECO_PARASITICS = build/signoff/eco_input
 

@@ -1,4 +1,5 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
+source $::env(FPR_ROOT)/flow/clock_balance.tcl
 
 # VIA RESISTANCE
 # The kit's LEF and sign-off's extraction give Via1 to Via4 20 ohm a cut, and the platform's estimate 2 ohm.
@@ -37,39 +38,7 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 # clocks' own driver is the only sg13g2_buf_4 among their cells, so it stays off their ladder.
 estimate_parasitics -global_routing
 set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set macro_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
-
-# Cells are swapped in the database and legalized after the balance.
-proc fpr::step_cell {cells ladder direction} {
-  set ranked {}
-  foreach inst $cells {
-    lappend ranked [list $inst [lsearch -exact $ladder [[$inst getMaster] getName]]]
-  }
-  set ranked [lsort -integer -index 1 [lsearch -all -inline -not -index 1 $ranked -1]]
-  if {$direction < 0} {
-    set ranked [lreverse $ranked]
-  }
-  foreach entry $ranked {
-    lassign $entry inst rank
-    set next [expr {$rank + $direction}]
-    if {$next >= 0 && $next < [llength $ladder]} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
-      return 1
-    }
-  }
-  return 0
-}
-
-proc fpr::cells_named {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
 
 set trees [fpr::clock_trees]
 set target 0.0
@@ -111,15 +80,8 @@ foreach macro [fpr::macros] {
   set lane [fpr::lane_of $macro]
   set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
   set cells [fpr::cells_named *macro_clock_${lane}_*]
-  set steps 0
-  while {$steps < 12} {
-    set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
-    if {$lead >= 0.35 && $lead <= 0.55 || ![fpr::step_cell $cells $macro_ladder [expr {$lead < 0.35 ? -1 : 1}]]} {
-      break
-    }
-    estimate_parasitics -global_routing
-    incr steps
-  }
+  lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {estimate_parasitics -global_routing}] \
+    lead steps
 
   # A lead that is still short with no delay cell left takes the macro's driver one clock stage up, past
   # the balancing cells, as the tree stage does.

@@ -1,0 +1,59 @@
+namespace eval fpr {}
+
+# CLOCK BALANCE STEPS
+# The tree stage's balancing cells and the macro clocks' delay cells step along a ladder of cells, one cell
+# and one step at a time. The global-route stage balances on global-route parasitics and the ECO on
+# sign-off's extracted ones.
+
+# The macro clocks' ladder. Their own driver is the only sg13g2_buf_4 among their cells, so it stays off it.
+set ::fpr::macro_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Cells are swapped in the database and legalized after the balance.
+proc fpr::step_cell {cells ladder direction} {
+  set ranked {}
+  foreach inst $cells {
+    lappend ranked [list $inst [lsearch -exact $ladder [[$inst getMaster] getName]]]
+  }
+  set ranked [lsort -integer -index 1 [lsearch -all -inline -not -index 1 $ranked -1]]
+  if {$direction < 0} {
+    set ranked [lreverse $ranked]
+  }
+  foreach entry $ranked {
+    lassign $entry inst rank
+    set next [expr {$rank + $direction}]
+    if {$next >= 0 && $next < [llength $ladder]} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fpr::cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Steps a lane's macro clock delay cells along the ladder until the macro's clock leads the lane's register
+# mean by low to high ns, running the command update after each step to bring the parasitics up to date.
+# Returns the last lead and the number of steps.
+proc fpr::step_macro_lead {macro registers ladder low high update} {
+  set lane [fpr::lane_of $macro]
+  set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
+  set cells [fpr::cells_named *macro_clock_${lane}_*]
+  set steps 0
+  while {$steps < 12} {
+    set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
+    if {$lead >= $low && $lead <= $high || ![fpr::step_cell $cells $ladder [expr {$lead < $low ? -1 : 1}]]} {
+      break
+    }
+    {*}$update
+    incr steps
+  }
+  return [list $lead $steps]
+}
