@@ -264,10 +264,14 @@ if {$edits} {
 if {$edits} {
   fpr::trim_hold_delays [fpr::setting FPR_ECO_HOLD_MARGIN]
 }
-# Setup is repaired by sizing and pin swaps only. Removing a buffer inside the incremental global route
-# stops the resizer (RSZ-0074).
+# Setup is repaired by sizing and pin swaps first. Removing a buffer inside the incremental global route
+# stops the resizer (RSZ-0074), so no pass removes one. Sizing left 3 endpoints at -0.075 ns with the margin
+# on closure_a's base, each behind a gate that has no larger size in the kit (sg13g2_o21ai_1, sg13g2_xor2_1)
+# driving a long wire, so a second pass may insert buffers on what is left.
 if {$edits} {
   repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
+    -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
+  repair_timing -setup -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
     -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
   repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 }
