@@ -241,8 +241,15 @@ foreach net [$block getNets] {
   }
 }
 puts "fpr: [llength $held] nets over the fanout limit held during repair_design"
+# The resizer sizes a new repeater's wire by its own estimate, not by the extracted parasitics. On closure_a's
+# base it put one sg13g2_buf_1 on 800 um of a lane's net into the pixel output, which extraction then read at
+# 0.232 pF and 1.46 ns of slew. New repeaters are therefore sg13g2_buf_4 or larger, and the repair aims 20%
+# below the limit.
+set weak [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 if {$edits} {
-  repair_design
+  set_dont_use $weak
+  repair_design -slew_margin 20
+  unset_dont_use $weak
 }
 foreach net $held {
   $net setDoNotTouch 0
