@@ -58,7 +58,7 @@ check-clock-skew: $(CHECK_TABLES)
 	$(CHECK_PYTHON) $(CHECK_TOOLS)/clock_skew.py --tables $(CHECKS)/clock
 
 check-trunk:
-	taskset -c 8-11 openroad -python -exit $(CHECK_TOOLS)/trunk_report.py --odb $(CHECK_ODB) \
+	taskset -c $(FPR_CPUS) openroad -python -exit $(CHECK_TOOLS)/trunk_report.py --odb $(CHECK_ODB) \
 	  --report $(CHECKS)/trunk_report.txt
 
 # TOPMETAL2
@@ -67,4 +67,4 @@ check-topmetal2:
 
 # PLACED LAYOUT
 check-layout:
-	taskset -c 8-11 openroad -python -exit scripts/check_layout.py --odb $(CHECK_PLACED)
+	taskset -c $(FPR_CPUS) openroad -python -exit scripts/check_layout.py --odb $(CHECK_PLACED)
