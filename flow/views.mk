@@ -18,7 +18,7 @@ FPR_VIEWS_AFTER ?= $(FPR_ECO_STAMPS)/eco.done
 
 views: $(FPR_VIEWS_AFTER)
 	rm -rf $(FPR_VIEWS) $(FPR_VIEWS_WORK)
-	mkdir -p $(FPR_VIEWS)
+	mkdir -p $(FPR_VIEWS) $(FPR_VIEWS_WORK)
 	cp $(FPR_FINAL).gds $(FPR_VIEWS)/gienah_fpr.gds
 	FPR_VIEW_STEP=abstract $(FPR_VIEW)
 	FPR_VIEW_STEP=netlist $(FPR_VIEW)
@@ -35,7 +35,10 @@ views: $(FPR_VIEWS_AFTER)
 	done
 	test -f $(FPR_TRUNK_REPORT) || { echo "views: no trunk report script $(FPR_TRUNK_REPORT)"; exit 1; }
 	taskset -c $(FPR_CPUS) openroad -python -exit $(FPR_TRUNK_REPORT) --odb $(FPR_FINAL).odb \
-	  --report $(FPR_VIEWS)/gienah_fpr_trunk.rpt
+	  --report $(FPR_VIEWS)/gienah_fpr_trunk.rpt > $(FPR_VIEWS_WORK)/trunk.log 2>&1 \
+	  || { grep -q '^FAIL trunk rule' $(FPR_VIEWS_WORK)/trunk.log && ! grep -q 'cannot run\|crashed' $(FPR_VIEWS_WORK)/trunk.log \
+	       && test -s $(FPR_VIEWS)/gienah_fpr_trunk.rpt || { cat $(FPR_VIEWS_WORK)/trunk.log; exit 1; }; \
+	       echo "views: the trunk report lists segments off the trunk rule, on which the own check check-trunk fails"; }
 	ls -l $(FPR_VIEWS)
 
 # READ-BACK
