@@ -125,15 +125,29 @@ proc fpr::changed_regions {cells_before {margin 1.0}} {
   return $regions
 }
 
+# A held net gets its own wire back. In a trial on closure_a's base, six held nets came out of the route with
+# other shapes near their pins, so a wire that the router wrote for a held net is removed before the held
+# wire is attached again, and such nets are counted.
 proc fpr::release_routes {held} {
+  set replaced {}
   foreach entry $held {
     lassign $entry net wire
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    set current [$net getWire]
+    if {$current ne "NULL"} {
+      odb::dbWire_destroy $current
+      lappend replaced [$net getName]
+    }
     $wire attach $net
+    if {[$net getWire] ne $wire} {
+      utl::error FLW 911 "held wire of [$net getName] could not be attached again"
+    }
   }
+  puts "fpr: [llength $replaced] held nets came back from the router with a wire of its own, which was removed:\
+    [lrange $replaced 0 9]"
 }
 
 # Each signal net's wire as the sorted list of its shapes (layer or via, and box), to show which wires a step
