@@ -341,13 +341,19 @@ Metal5 at global routing. The detailed router takes its settings from one
 hook, which the route stage and the ECO both source, so that a rerouted net
 meets the rules of the first route.
 
-The ECO works on the routed database with sign-off's parasitics. While it
-routes, every routed net that it did not change is held as a special net
-whose shapes copy its wire, and only the changed nets are routed. The detailed
-router reads an existing wire at the layer's default width, so the double
-width clock nets had been ripped and rerouted, and left open, when the whole
-design was routed again. The ECO fails if any wire outside its own nets has
-changed.
+The ECO works on the routed database with sign-off's parasitics. In order,
+it repairs slew with new repeaters of ``sg13g2_buf_4`` or larger aiming 20%
+below the limit, steps each macro's clock delay cells until the macro leads
+its lane's registers by 0.35 to 0.55 ns, steps hold delay cells on paths that
+miss setup down their ladder while hold keeps its margin, repairs setup by
+sizing and then by buffering, and repairs hold. While it routes, every routed
+net that it did not change is held as a special net whose shapes copy its
+wire, and only the changed nets and the nets whose wires cross a changed cell
+are routed; a held net gets its own wire back afterwards. The detailed router
+reads an existing wire at the layer's default width, so the double width clock
+nets had been ripped and rerouted, and left open, when the whole design was
+routed again. The ECO fails if the shapes of any wire outside its own nets
+have changed.
 
 Sign-off extracts each corner once and scales capacitance by 1.12 at the slow
 corner and 0.88 at the fast one. The flow's wire estimates at placement and

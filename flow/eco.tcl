@@ -319,6 +319,23 @@ foreach name $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Nets whose wires changed or went between the snapshot and the route, although the repair did not touch
+# them, are routed with the touched ones. In two trials on closure_a's base six nets that the repair did not
+# touch came out of the first route with other shapes near their pins.
+set before_route [fpr::changed_wires $wires_before]
+set lost {}
+foreach name $before_route {
+  if {$name ni $touched} {
+    lappend lost $name
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "fpr: [llength $lost] nets outside the touched ones changed their wires before the route: [lrange $lost 0 9]"
+lappend touched {*}$lost
 # The router flags the held double-width nets' copies against themselves (about 200 spacing markers that no
 # iteration can clear, since those nets are fixed), and spends some minutes on each iteration over them. The
 # changed nets had no marker left after the fourth iteration in two trials, so the ECO's route stops after

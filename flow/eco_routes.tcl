@@ -36,6 +36,7 @@ proc fpr::hold_routes {free_names {regions {}}} {
   set item [odb::dbWirePathShape]
   set held {}
   set ::fpr::neighbours {}
+  set ::fpr::unrouted {}
   set boxes 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $free [$net getName]]} {
@@ -43,6 +44,9 @@ proc fpr::hold_routes {free_names {regions {}}} {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend ::fpr::unrouted [$net getName]
+      }
       continue
     }
     set shapes {}
@@ -105,7 +109,8 @@ proc fpr::hold_routes {free_names {regions {}}} {
     lappend held [list $net $wire]
   }
   puts "fpr: [llength $held] routed nets held with $boxes shapes, [dict size $free] nets free and\
-    [llength $::fpr::neighbours] neighbours of changed cells free"
+    [llength $::fpr::neighbours] neighbours of changed cells free; [llength $::fpr::unrouted] other nets without a\
+    wire: [lrange $::fpr::unrouted 0 9]"
   return $held
 }
 
@@ -125,9 +130,9 @@ proc fpr::changed_regions {cells_before {margin 1.0}} {
   return $regions
 }
 
-# A held net gets its own wire back. In a trial on closure_a's base, six held nets came out of the route with
-# other shapes near their pins, so a wire that the router wrote for a held net is removed before the held
-# wire is attached again, and such nets are counted.
+# A held net gets its own wire back. The router writes a wire for every held net from the copies of its
+# shapes (every held net had one in a trial on closure_a's base), so that wire is removed before the held wire
+# is attached again.
 proc fpr::release_routes {held} {
   set replaced {}
   foreach entry $held {
@@ -137,7 +142,7 @@ proc fpr::release_routes {held} {
     }
     $net clearSpecial
     set current [$net getWire]
-    if {$current ne "NULL"} {
+    if {$current ne "NULL" && $current ne $wire} {
       odb::dbWire_destroy $current
       lappend replaced [$net getName]
     }
@@ -146,8 +151,7 @@ proc fpr::release_routes {held} {
       utl::error FLW 911 "held wire of [$net getName] could not be attached again"
     }
   }
-  puts "fpr: [llength $replaced] held nets came back from the router with a wire of its own, which was removed:\
-    [lrange $replaced 0 9]"
+  puts "fpr: [llength $replaced] held nets came back from the router with a wire of its own, which was removed"
 }
 
 # Each signal net's wire as the sorted list of its shapes (layer or via, and box), to show which wires a step
