@@ -336,6 +336,31 @@ foreach name $before_route {
 }
 puts "fpr: [llength $lost] nets outside the touched ones changed their wires before the route: [lrange $lost 0 9]"
 lappend touched {*}$lost
+
+# ANTENNAS BEFORE THE ROUTE
+# The antenna repair works on the changed nets' global routes before they are routed, with a margin on the
+# ratio, as the global-route stage repairs every net. Diodes change the pins of the nets they protect, and
+# any other net whose wire the repair changes is routed too.
+set cells_before_diodes [fpr::cells]
+set nets_before_diodes [fpr::nets]
+set wires_before_diodes [fpr::wire_digests]
+repair_antennas -iterations 5 -ratio_margin 20
+set diode_nets [fpr::touched_nets $cells_before_diodes $nets_before_diodes]
+foreach name [fpr::changed_wires $wires_before_diodes] {
+  if {$name ni $diode_nets} {
+    lappend diode_nets $name
+  }
+}
+foreach name $diode_nets {
+  if {$name ni $touched} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+}
+puts "fpr: the antenna repair before the route changed [llength $diode_nets] nets"
 # The router flags the held double-width nets' copies against themselves (about 200 spacing markers that no
 # iteration can clear, since those nets are fixed), and spends some minutes on each iteration over them. The
 # changed nets had no marker left after the fourth iteration in two trials, so the ECO's route stops after
@@ -350,35 +375,21 @@ if {[llength $touched]} {
   detailed_route {*}$route_args
   fpr::report_markers $reports/eco_route_drc.rpt $held
   fpr::release_routes $held
-  fpr::outside_changes $wires_before $rerouted "first route"
+  fpr::outside_changes $wires_before $rerouted "route"
+  set open [fpr::nets_without_wire]
+  if {[llength $open]} {
+    utl::error FLW 912 "[llength $open] nets have no wire after the ECO's route: [lrange $open 0 9]"
+  }
 } else {
   puts "fpr: no net to route"
 }
 
-# ANTENNAS
-# Diodes change the pins of the nets that they protect, and the repair also rewrites the wires of some nets
-# whose pins it leaves alone (8 on closure_a's base), so both are routed again.
-if {[check_antennas]} {
-  set cells_before_diodes [fpr::cells]
-  set nets_before_diodes [fpr::nets]
-  set wires_before_diodes [fpr::wire_digests]
-  repair_antennas
-  set diode_nets [fpr::touched_nets $cells_before_diodes $nets_before_diodes]
-  foreach name [fpr::changed_wires $wires_before_diodes] {
-    if {$name ni $diode_nets} {
-      lappend diode_nets $name
-    }
-  }
-  lappend rerouted {*}$diode_nets
-  if {[llength $diode_nets]} {
-    pin_access
-    set held [fpr::hold_routes $diode_nets [fpr::changed_regions $cells_before_diodes]]
-    lappend rerouted {*}$::fpr::neighbours
-    detailed_route {*}$route_args
-    fpr::report_markers $reports/eco_route_drc.rpt $held
-    fpr::release_routes $held
-  }
-}
+# ANTENNAS AFTER THE ROUTE
+# A second antenna repair after the detailed route is not run: on closure_a's base it left 53 nets without a
+# wire (trial E), nets that had wires on the base and whose pins the ECO left alone. The likeliest cause, not
+# traced, is that held nets lose their route guides while the router runs, so that a net whose wire the repair
+# then changed had no guide to be routed by. Violations left here are reported, and sign-off's antenna check
+# judges them.
 check_antennas -report_file $reports/eco_antennas.log
 
 # UNCHANGED WIRES

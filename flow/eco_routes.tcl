@@ -219,3 +219,17 @@ proc fpr::wire_difference {before name} {
   }
   return [list $lost $gained]
 }
+
+# Signal nets with two or more pins and no wire. The routed base of closure_a has none.
+proc fpr::nets_without_wire {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}

@@ -96,3 +96,56 @@ run once more on the same base with the wires compared after each step, found tw
 
 The ECO therefore has no result on closure_a, and sign-off figures of this pass are those of its routed
 base.
+
+ECO trials B to E on closure_a's base
+-------------------------------------
+
+Four more trials ran the ECO script directly on closure_a's routed base (7 threads, cores 8 to 14), with
+sign-off's parasitics of that base. Each added what the one before showed. Trial A was a ``make eco`` in the
+clone at 93dd053, stopped during its parasitics step in favour of trial B.
+
+*Wire comparison by geometry.* The comparison of wires now compares each wire's sorted shapes (layer or via,
+and box) instead of its encoding, and prints the shapes that a changed net lost and gained. Seen failing
+once on a bad input: with one wire destroyed on the base, it named that net and its seven lost shapes.
+Whether ``g_lane[2].u_lane/_02938_`` of the rerun above had changed in geometry or only in encoding was not
+settled, since that run left no database.
+
+*Trial B* (2688191): repair_design (60 slew misses, 27 buffers), lane 2's macro clock stepped once on the
+macro ladder (lead 0.385 ns), 36 hold delay cells on setup misses stepped down one step each (the input
+paths from ``afe_data`` had two ``sg13g2_dlygate4sd3_1`` each and 0.52 ns of hold to spare at the fast
+corner), and setup sizing over all 132 violating endpoints reached -0.075 ns with the 0.02 ns margin. The
+first route changed no held net. After routing, the ECO's own extraction read setup -0.13 ns, hold +0.03 ns,
+and slew up to 1.47 ns, worse than the base: repair_design had put one ``sg13g2_buf_1`` on 800 um of a lane's
+net into ``u_pix_out`` (0.232 pF extracted). The run ended with a Tcl error after its database was written,
+because ``flow/eco.tcl`` was edited in the working tree while the session still read it; later trials ran
+from an exported copy of their commit.
+
+*Trial C* (3d036f6): new repeaters of ``sg13g2_buf_4`` or larger and a 20% slew margin (380 slew misses,
+158 buffers, 236 resized), and a second setup pass that may buffer (its buffering failed with RSZ-0075 on
+every driver it tried; sizing and pin swaps reached -0.024 ns with the margin, 2 endpoints). The first route
+changed six held nets, each by a few shapes near a pin. Stopped.
+
+*Trial D* (4334893): the router's own wire of each held net is removed before the held wire is attached
+again. Every one of the 101,954 held nets came back with such a wire, and the same six nets still changed.
+Stopped.
+
+*Trial E* (7802aea): the wires are compared again just before the route. Fifteen nets that the repair did not
+touch had changed between the snapshot and the route (during the repair, legalization or the incremental
+global route; which step was not traced), the six among them. They are now routed with the touched nets.
+
+.. code-block:: text
+
+   fpr: 15 nets outside the touched ones changed their wires before the route: ...
+   fpr: 101954 routed nets held with 1187885 shapes, 1322 nets free and 4974 neighbours of changed cells free
+   fpr: router markers left: 196 on held nets alone, 0 others
+   fpr: first route: the wires of 1449 nets changed, 0 of them outside the nets that the ECO edited or freed
+   [INFO ANT-0002] Found 14 net violations.
+   fpr: 108004 routed nets held with 1339518 shapes, 83 nets free and 163 neighbours of changed cells free
+   fpr: ECO: the wires of 1512 nets changed, 0 of them outside the nets that the ECO edited or freed
+   fpr: ECO timing after repair
+   worst slack max -0.04
+   worst slack min 0.03
+   tns max -0.06
+
+The ECO's own extraction after the route lists no slew miss. The fanout list is the base's (seven drivers
+over 8 loads, which sign-off's electrical check does not count as misses on the base).
