@@ -141,6 +141,11 @@ proc fpr::trim_hold_delays {hold_margin} {
     if {$index < 0 || $index == [llength $ladder] - 1} {
       continue
     }
+    # The clock trees' balancing cells use the same ladder and stay as they are. Trial E stepped one of them
+    # (tree_delay_clk_tap_a_east_0) and made its tap's registers' clock 0.1 ns early.
+    if {[string match *tree_delay_* [$inst getName]] || [string match *macro_clock_* [$inst getName]]} {
+      continue
+    }
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     if {[get_property $output slack_max] >= 0} {
       continue
