@@ -356,13 +356,18 @@ foreach name [fpr::changed_wires $wires_before_diodes] {
     lappend diode_nets $name
   }
 }
+# The repair leaves wires that it builds from global routes on the nets that had none, which are the touched
+# ones (1,246 nets on closure_a's base). Left in place, they took the access points of two pins beside them
+# (DRT-1231 in the route of run closure_b's first ECO). So every touched net loses its wire again here.
 foreach name $diode_nets {
   if {$name ni $touched} {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     lappend touched $name
+  }
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 puts "fpr: the antenna repair before the route changed [llength $diode_nets] nets"

@@ -149,3 +149,32 @@ global route; which step was not traced), the six among them. They are now route
 
 The ECO's own extraction after the route lists no slew miss. The fanout list is the base's (seven drivers
 over 8 loads, which sign-off's electrical check does not count as misses on the base).
+
+Sign-off ran on trial E's database (``signoff run ... -D variant=eco`` in the clone of closure_a, after the
+flow's report and GDS steps, cores 8 to 14; stopped before its mutants check). DRC, antennas, power and the
+grid passed; three checks named a fault of the ECO:
+
+.. code-block:: text
+
+   FAIL  parasitics   53 of 108250 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  lvs          fail opens: 53 opens: _189_ is in 2 pieces, ...
+   FAIL  routing      fail opens: 53 of 108255 signal nets open: ...
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.21656 ns (at least 0), u_ref_dist/g_buffer.slot_read_q
+                      to u_ref_dist/g_buffer.word_index_q[3]; 24 of 21019 endpoints miss, by 1.422 ns in all
+
+*The 53 opens.* All 53 nets have no wire at all in the ECO's output and a wire on the base; none of their
+cells changed, and 41 of them neither reach a changed cell nor cross one (base wires against the final cells,
+1 um margin). Which step left them without a wire was not traced: the run did not check for nets without a
+wire after its first route. The likeliest cause is the second antenna round (14 violations after the first
+route): held nets lose their route guides while the router runs, so a net whose wire the antenna repair then
+changed had no guide to be routed by. The ECO now
+repairs antennas on the changed nets' global routes before its one detailed route, runs no repair after
+it, and stops (FLW-0912) if any net with two or more pins is left without a wire. That check was seen failing
+on trial E's output (53 nets) and passing on the base (0).
+
+*The setup miss.* The capture clock of the worst paths ran through ``tree_delay_clk_tap_a_east_0``, which the
+hold delay trim had stepped from ``sg13g2_dlygate4sd1_1`` to ``sg13g2_buf_1``: the clock trees' balancing
+cells use the same ladder, and that tap's registers were clocked 0.1 ns early. The trim now leaves every
+``tree_delay_*`` and ``macro_clock_*`` cell alone. The data path of the worst endpoint ends on an
+``sg13g2_a21oi_2`` driving 90 fF into a repeater ahead of a 142 fF net to the register, a placement that the
+ECO's sizing cannot mend.
