@@ -357,8 +357,9 @@ foreach name [fpr::changed_wires $wires_before_diodes] {
   }
 }
 # The repair leaves wires that it builds from global routes on the nets that had none, which are the touched
-# ones (1,246 nets on closure_a's base). Left in place, they took the access points of two pins beside them
-# (DRT-1231 in the route of run closure_b's first ECO). So every touched net loses its wire again here.
+# ones (1,246 nets on closure_a's base). With them in place, the route of run closure_b's first ECO stopped
+# because two pins beside them had no access point (DRT-1231); they are the likeliest cause. So every touched
+# net loses its wire again here, and the router routes it from its guides.
 foreach name $diode_nets {
   if {$name ni $touched} {
     lappend touched $name
