@@ -396,11 +396,41 @@ if {[llength $touched]} {
 }
 
 # ANTENNAS AFTER THE ROUTE
-# A second antenna repair after the detailed route is not run: on closure_a's base it left 53 nets without a
-# wire (trial E), nets that had wires on the base and whose pins the ECO left alone. The likeliest cause, not
-# traced, is that held nets lose their route guides while the router runs, so that a net whose wire the repair
-# then changed had no guide to be routed by. Violations left here are reported, and sign-off's antenna check
-# judges them.
+# Violations that the routed wires still show are repaired with diodes, and the nets that the repair changes
+# are routed again as above. Held nets get their route guides back after each route, since a second repair
+# without them left 53 nets without a wire in trial E.
+if {[check_antennas]} {
+  set cells_before_diodes [fpr::cells]
+  set nets_before_diodes [fpr::nets]
+  set wires_before_diodes [fpr::wire_digests]
+  repair_antennas
+  set diode_nets [fpr::touched_nets $cells_before_diodes $nets_before_diodes]
+  foreach name [fpr::changed_wires $wires_before_diodes] {
+    if {$name ni $diode_nets} {
+      lappend diode_nets $name
+    }
+  }
+  foreach name $diode_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend rerouted {*}$diode_nets
+  puts "fpr: the antenna repair after the route changed [llength $diode_nets] nets"
+  if {[llength $diode_nets]} {
+    pin_access
+    set held [fpr::hold_routes $diode_nets [fpr::changed_regions $cells_before_diodes]]
+    lappend rerouted {*}$::fpr::neighbours
+    detailed_route {*}$route_args
+    fpr::report_markers $reports/eco_route_drc.rpt $held
+    fpr::release_routes $held
+    set open [fpr::nets_without_wire]
+    if {[llength $open]} {
+      utl::error FLW 912 "[llength $open] nets have no wire after the ECO's antenna route: [lrange $open 0 9]"
+    }
+  }
+}
 check_antennas -report_file $reports/eco_antennas.log
 
 # UNCHANGED WIRES

@@ -103,10 +103,16 @@ proc fpr::hold_routes {free_names {regions {}}} {
       }
       incr boxes
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held [list $net $wire]
+    lappend held [list $net $wire $guides]
   }
   puts "fpr: [llength $held] routed nets held with $boxes shapes, [dict size $free] nets free and\
     [llength $::fpr::neighbours] neighbours of changed cells free; [llength $::fpr::unrouted] other nets without a\
@@ -130,13 +136,14 @@ proc fpr::changed_regions {cells_before {margin 1.0}} {
   return $regions
 }
 
-# A held net gets its own wire back. The router writes a wire for every held net from the copies of its
-# shapes (every held net had one in a trial on closure_a's base), so that wire is removed before the held wire
-# is attached again.
+# A held net gets its own wire and its route guides back. The router writes a wire for every held net from the
+# copies of its shapes (every held net had one in a trial on closure_a's base), so that wire is removed before
+# the held wire is attached again. Without its guides, a held net that a later step rewrites cannot be routed
+# again.
 proc fpr::release_routes {held} {
   set replaced {}
   foreach entry $held {
-    lassign $entry net wire
+    lassign $entry net wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -149,6 +156,12 @@ proc fpr::release_routes {held} {
     $wire attach $net
     if {[$net getWire] ne $wire} {
       utl::error FLW 911 "held wire of [$net getName] could not be attached again"
+    }
+    set box [odb::Rect]
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      $box init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net $layer $via_layer $box $congested
     }
   }
   puts "fpr: [llength $replaced] held nets came back from the router with a wire of its own, which was removed"
