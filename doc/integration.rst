@@ -7,9 +7,9 @@ buffer (east) and the host's APB (north). The behaviour at the ports is
 specified in the interface note (Gienah-FPR interface), and the structure and
 budgets in the specification.
 
-Every figure below names the run it came from. For now that is clean_pass,
-which is not signed off (see Open items), and the read-back of its views (run
-views_readback). The figures will be renewed from the release run.
+Every figure below names the run it came from: the ECO database of run
+closure_b, which is not signed off (see Open items), and the read-back of its
+views in that run. No release run was made.
 
 Hand-off views
 --------------
@@ -119,8 +119,9 @@ themselves.
 The specification allows a static drop of 3% per rail. The block's own limit
 is the whole 3%, measured from its TopMetal1 pins to the cells. The
 drops of the chip grid and of the block add, so the chip budget must hold the
-chip grid's drop to the straps plus the block's share. On the clean_pass
-workload the block drew 72.4 mW and its own static drop was 3.46 mV (0.29%),
+chip grid's drop to the straps plus the block's share. On the workload test
+of run closure_b the block drew 73.15 mW at the typical corner, and its own
+static drop was 3.42 mV (0.28%) on ``VDD`` and 1.62 mV (0.13%) on ``VSS``,
 which leaves most of its share unused.
 
 Clocks and insertion delay
@@ -146,18 +147,18 @@ register arrival as their clock tree path arcs.
 
 ============ ================== ================== ================
 corner       mean arrival,      earliest register  latest register
-             clean_pass         (model)            (model)
+             closure_b          (model)            (model)
 ============ ================== ================== ================
-slow, aged   1.652 ns           1.063 ns           2.167 ns
-slow, fresh  1.596 ns           0.993 ns           2.028 ns
-fast, fresh  0.681 ns           0.399 ns           0.882 ns
+slow, aged   1.865 ns           MODEL_SA_E         MODEL_SA_L
+slow, fresh  1.806 ns           MODEL_SF_E         MODEL_SF_L
+fast, fresh  0.819 ns           MODEL_FF_E         MODEL_FF_L
 ============ ================== ================== ================
 
-The mean arrivals come from the sign-off report of clean_pass and lie midway
-between the early and late arrival with the OCV derates. The flat read of the
-views in views_readback measured the same three figures. The model figures
-are from views_readback and carry no OCV derate. ``apb_pclk`` arrives at
-0.895 ns (slow, aged) and 0.389 ns (fast, fresh) on the mean.
+The mean arrivals come from the sign-off report of closure_b's ECO database
+and lie midway between the early and late arrival with the OCV derates. The
+model figures come from the read-back of closure_b's views and carry no OCV
+derate. ``apb_pclk`` arrives at 0.915 ns (slow, aged) and 0.402 ns (fast,
+fresh) on the mean.
 
 Port budgets
 ------------
@@ -242,7 +243,7 @@ Test
 ``test_mode`` is static, 0 in function and 1 for scan test. Scan shift runs
 at 40 ns on both clock ports with ``test_mode`` and ``scan_en`` high, and the
 clock gates pass the clock while ``scan_en`` is high. The chains were stitched
-by location after placement (clean_pass):
+by location after placement (closure_b):
 
 ===== ============ ======
 chain clock        flops
@@ -258,7 +259,7 @@ chain clock        flops
 ===== ============ ======
 
 A full load therefore takes 1,401 shift cycles (56 us at 40 ns). No chain
-mixes clocks, and the scan shift simulation on the final netlist of clean_pass
+mixes clocks, and the scan shift simulation on the final netlist of closure_b
 passed through all eight chains.
 
 Pixel stream and row commands
@@ -289,14 +290,15 @@ TIMEOUT setting, and the missing words become fillers.
 Open items
 ----------
 
-The clean_pass database is not signed off, and these items bear on
+The closure_b database is not signed off, and these items bear on
 integration:
 
-* The ECO left 102 clock nets open. Their parasitics are partial in every
-  SPEF, and ``make views-check`` fails on them.
-* Setup misses by 0.756 ns (func, slow aged) and hold by 0.039 ns (fast,
-  aged) and 0.014 ns (fast, fresh). These paths lie inside the block, so the
-  models' port arcs do not show them.
-* DRC (Metal1 rules where the lowest rows cross the two south macros) and LVS
-  fail, so the GDS is not yet fit for the chip's own checks.
-* The clock trunk rule has 1,049 segments off rule in the trunk report.
+* Setup misses by 0.232 ns at func slow aged, at 14 endpoints inside
+  ``u_ref_dist``. The paths lie inside the block, so the models' port arcs do
+  not show them. Hold is met in every mode (+0.028 ns).
+* Six nets break the antenna rule (ratios 221 to 259 against 200). The ECO
+  script of the final commit repairs them in a second round, which an ECO
+  trial on the same base showed (run eco_hold, trial F), but that database is
+  not the one whose views are described here.
+* Six pins exceed the 0.8 ns data transition by up to 13 ps at slow.
+* The clock trunk rule has 850 segments off rule in the trunk report.

@@ -346,10 +346,13 @@ it repairs slew with new repeaters of ``sg13g2_buf_4`` or larger aiming 20%
 below the limit, steps each macro's clock delay cells until the macro leads
 its lane's registers by 0.35 to 0.55 ns, steps hold delay cells on paths that
 miss setup down their ladder while hold keeps its margin, repairs setup by
-sizing and then by buffering, and repairs hold. While it routes, every routed
-net that it did not change is held as a special net whose shapes copy its
-wire, and only the changed nets and the nets whose wires cross a changed cell
-are routed; a held net gets its own wire back afterwards. The detailed router
+sizing and then by buffering, and repairs hold. It repairs antennas on the
+changed nets' global routes before it routes them, and once more after the
+route where the routed wires still break the rule. While it routes, every
+routed net that it did not change is held as a special net whose shapes copy
+its wire, and only the changed nets and the nets whose wires cross a changed
+cell are routed; a held net gets its own wire and route guides back
+afterwards. The ECO stops if a net is left without a wire. The detailed router
 reads an existing wire at the layer's default width, so the double width clock
 nets had been ripped and rerouted, and left open, when the whole design was
 routed again. The ECO fails if the shapes of any wire outside its own nets

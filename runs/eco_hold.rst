@@ -178,3 +178,19 @@ cells use the same ladder, and that tap's registers were clocked 0.1 ns early. T
 ``tree_delay_*`` and ``macro_clock_*`` cell alone. The data path of the worst endpoint ends on an
 ``sg13g2_a21oi_2`` driving 90 fF into a repeater ahead of a 142 fF net to the register, a placement that the
 ECO's sizing cannot mend.
+
+*Trial F* (43528e7): held nets get their route guides back after each route, and the antenna violations
+left after the route (6, as in closure_b's ECO) get a second repair and route, guarded by the check for nets
+without a wire:
+
+.. code-block:: text
+
+   fpr: route: the wires of 1407 nets changed, 0 of them outside the nets that the ECO edited or freed
+   [INFO ANT-0002] Found 6 net violations.
+   fpr: the antenna repair after the route changed 47 nets
+   fpr: 108133 routed nets held with 1343471 shapes, 47 nets free and 70 neighbours of changed cells free
+   fpr: router markers left: 199 on held nets alone, 0 others
+   [INFO ANT-0002] Found 0 net violations.
+   fpr: ECO: the wires of 1434 nets changed, 0 of them outside the nets that the ECO edited or freed
+
+No net was left without a wire. Its sign-off is in run closure_b.

@@ -45,6 +45,10 @@ closure_a, tree          clock tree       b4e462d    -0.07       -0.49      +0.0
 closure_a                global route     b4e462d    -0.74       -280.77    -0.01      0      n/a      n/a
 closure_a, base          GDS              b4e462d    +0.01       0.00       n/a        0      0        2,172,683
 closure_a, sign-off base sign-off         b4e462d    -0.246      -5.68      -0.027     n/a    0        2,172,683
+closure_b                placement repair b4e462d    -0.38       -15.88     n/a        n/a    n/a      n/a
+closure_b, base          GDS              b4e462d    +0.01       0.00       n/a        0      0        2,172,683
+eco_hold, trial E        ECO, sign-off    b4e462d    -0.217      -1.42      met        n/a    0        n/a
+closure_b, ECO           sign-off         b4e462d    -0.232      -1.07      +0.028     n/a    0        2,176,730
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -53,4 +57,7 @@ and the records name the flow's commit where it differs. The signoff_base row is
 extracted by the kit's rules, both corners loaded. place-l8 ran on the RTL just before commit d26168b, which was not committed at the time of the run. The records are in this folder under the run's name. The eco_trials rows are sign-off's slack on the ECO's output for chan_trial, and the clean_pass sign-off row gives sign-off's own timing and its DRC marker count, where the other rows count the detailed router's markers. From closure_a on, the
 placement and global-route figures carry sign-off's capacitance factor and the LEF's via resistance, so they
 read worse than earlier rows for the same layout quality. Other records of this pass: timing_study,
-clock_tables_fix, netlist_reset_x, eco_hold, lanes78 and views_readback.
+clock_tables_fix, netlist_reset_x, eco_hold, lanes78 and views_readback. closure_b ran ``make signoff`` from a clean clone: its base
+stages match closure_a's databases, so its placement and base rows repeat closure_a's figures. The sign-off
+rows for eco_hold trial E and closure_b's ECO give sign-off's own slack and DRC marker count; trial E's
+database had 53 open nets, and closure_b's ECO failed the antenna check on 6 nets.
