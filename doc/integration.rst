@@ -149,15 +149,16 @@ register arrival as their clock tree path arcs.
 corner       mean arrival,      earliest register  latest register
              closure_b          (model)            (model)
 ============ ================== ================== ================
-slow, aged   1.865 ns           MODEL_SA_E         MODEL_SA_L
-slow, fresh  1.806 ns           MODEL_SF_E         MODEL_SF_L
-fast, fresh  0.819 ns           MODEL_FF_E         MODEL_FF_L
+slow, aged   1.865 ns           1.362 ns           2.007 ns
+slow, fresh  1.806 ns           1.274 ns           1.881 ns
+fast, fresh  0.819 ns           0.569 ns           0.904 ns
 ============ ================== ================== ================
 
 The mean arrivals come from the sign-off report of closure_b's ECO database
 and lie midway between the early and late arrival with the OCV derates. The
 model figures come from the read-back of closure_b's views and carry no OCV
-derate. ``apb_pclk`` arrives at 0.915 ns (slow, aged) and 0.402 ns (fast,
+derate. The flat read-back of the views measured the same three mean
+arrivals and sign-off's setup slack (-0.232 ns at slow aged). ``apb_pclk`` arrives at 0.914 ns (slow, aged) and 0.402 ns (fast,
 fresh) on the mean.
 
 Port budgets

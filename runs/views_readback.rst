@@ -181,3 +181,31 @@ report itself was written. The read-back passed:
    views-check: PASS
 
 The flat read of the slow aged mode gives the same setup slack as sign-off on this database.
+
+Views of closure_b's ECO database
+---------------------------------
+
+``make views`` and ``make views-check`` ran in closure_b's clone on its ECO database (ECO at 9a71df0; the
+views target's trunk-report rule of the later commit 7802aea was in the clone). The views target wrote every
+view and ended with::
+
+   views: the trunk report lists segments off the trunk rule, on which the own check check-trunk fails
+
+``make views-check`` passed. Its lines for the three models and the flat reads:
+
+.. code-block:: text
+
+   outline 2720.16 x 1372.68 um, class BLOCK
+   supply VSS (GROUND): 18 shapes on TopMetal1
+   supply VDD (POWER): 18 shapes on TopMetal1
+   pins on south edge, Metal2: 162 / north edge, Metal2: 97 / east edge, Metal3: 69 / west edge, Metal3: 18
+   insertion clk      min 1.362 ns  max 2.007 ns     (slow aged model)
+   insertion clk      min 1.274 ns  max 1.881 ns     (slow fresh model)
+   insertion clk      min 0.569 ns  max 0.904 ns     (fast fresh model)
+   parasitics: 264 drivers without a load, 0 loaded drivers without parasitics, 0 drivers with partial parasitics
+   mean arrival clk      1.865 ns   worst slack max -0.232   worst slack min 0.107   (func, slow)
+   mean arrival clk      1.806 ns   worst slack max 0.267    worst slack min 0.154   (func_fresh, slow)
+   mean arrival clk      0.819 ns   worst slack max 1.497    worst slack min 0.060   (func_fresh, fast)
+   views-check: PASS
+
+The flat setup slack at func slow equals sign-off's on the same database.
