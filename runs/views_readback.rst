@@ -185,9 +185,8 @@ The flat read of the slow aged mode gives the same setup slack as sign-off on th
 Views of closure_b's ECO database
 ---------------------------------
 
-``make views`` and ``make views-check`` ran in closure_b's clone on its ECO database (ECO at 9a71df0; the
-views target's trunk-report rule of the later commit 7802aea was in the clone). The views target wrote every
-view and ended with::
+``make views`` and ``make views-check`` ran in closure_b's clone at 9a71df0 on its ECO database. The views
+target wrote every view and ended with::
 
    views: the trunk report lists segments off the trunk rule, on which the own check check-trunk fails
 
