@@ -127,40 +127,58 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 
 # ECO
 # The ECO works on the routed database of the base variant and writes the fill stage of its own variant, from
-# which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. Sign-off reads those. The ECO
-# times the base database with the parasitics that sign-off extracts from it.
+# which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. The ECO times its input with
+# the parasitics that sign-off extracts from it. A second round runs the same script on the first round's
+# result: the first round times the nets that it creates without wires, and its route took back part of its
+# setup repair (closure_b: +0.016 ns before its route, -0.232 ns at sign-off). Sign-off reads the second
+# round's files.
 FPR_ECO_VARIANT ?= eco
+FPR_ECO2_VARIANT ?= eco2
 FPR_SETTING = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 FPR_ECO_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO_VARIANT)
 FPR_ECO_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
-FPR_ECO_LOGS = $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
-FPR_ECO_REPORTS = $(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
-ORFS_ECO = taskset -c $(FPR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(FPR_ROOT)/flow/config.mk WORK_HOME=$(FPR_WORK) FLOW_VARIANT=$(FPR_ECO_VARIANT) NUM_CORES=8
+FPR_ECO2_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO2_VARIANT)
+FPR_ECO2_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO2_VARIANT)
+FPR_ECO_FILES = flow/eco.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl
 
-.PHONY: eco groute finish
+.PHONY: eco eco2 groute finish
 eco: $(FPR_ECO_STAMPS)/eco.done
-final: eco
+eco2: $(FPR_ECO2_STAMPS)/eco.done
+final: eco2
+
+# One ECO round: $(1) is the variant whose final database it reads, $(2) its own variant.
+define FPR_ECO_ROUND
+mkdir -p $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(2) $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2) \
+  $(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(2)
+taskset -c $(FPR_CPUS) signoff run signoff/gienah_fpr.toml --only parasitics -D variant=$(1) \
+  --out build/signoff/$(2)_input > $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_parasitics.log 2>&1 \
+  || { tail -20 $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_parasitics.log; exit 1; }
+FPR_ECO_SPEF_DIR=build/signoff/$(2)_input/parasitics \
+FPR_ECO_INPUT=$(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(1)/6_final.odb \
+FPR_ECO_OUTPUT=$(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(2)/6_1_fill.odb \
+  FPR_ECO_REPORTS=$(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(2) FPR_KIT=$(FPR_KIT) \
+  FPR_ECO_SETUP_MARGIN=$(call FPR_SETTING,FPR_ECO_SETUP_MARGIN) FPR_ECO_HOLD_MARGIN=$(call FPR_SETTING,FPR_ECO_HOLD_MARGIN) \
+  FPR_ECO_TNS_PERCENT=$(call FPR_SETTING,FPR_ECO_TNS_PERCENT) \
+  FPR_REPAIR_ITERATIONS=$(call FPR_SETTING,FPR_REPAIR_ITERATIONS) FILL_CELLS="$(call FPR_SETTING,FILL_CELLS)" \
+  taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_eco.log 2>&1 \
+  || { tail -20 $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_eco.log; exit 1; }
+taskset -c $(FPR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FPR_ROOT)/flow/config.mk WORK_HOME=$(FPR_WORK) FLOW_VARIANT=$(2) NUM_CORES=8 do-6_report do-gds
+mkdir -p $(FPR_WORK)/stamps/$(2)
+endef
 
 $(FPR_ECO_STAMPS)/eco.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/eco.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl $(FPR_SDC) --sections ECO ROUTING
-
-FPR_ECO_PARASITICS = build/signoff/eco_input
+	@$(FPR_HASH) $@ --files $(FPR_ECO_FILES) $(FPR_SDC) --sections ECO ROUTING
 
 $(FPR_ECO_STAMPS)/eco.done: $(FPR_ECO_STAMPS)/eco.hash $(FPR_STAMPS)/finish.done
-	mkdir -p $(FPR_ECO_RESULTS) $(FPR_ECO_LOGS) $(FPR_ECO_REPORTS)
-	taskset -c $(FPR_CPUS) signoff run signoff/gienah_fpr.toml --only parasitics -D variant=$(FPR_VARIANT) \
-	  --out $(FPR_ECO_PARASITICS) > $(FPR_ECO_LOGS)/6_0_parasitics.log 2>&1 || { tail -20 $(FPR_ECO_LOGS)/6_0_parasitics.log; exit 1; }
-	FPR_ECO_SPEF_DIR=$(FPR_ECO_PARASITICS)/parasitics \
-	FPR_ECO_INPUT=$(FPR_RESULTS)/6_final.odb FPR_ECO_OUTPUT=$(FPR_ECO_RESULTS)/6_1_fill.odb \
-	  FPR_ECO_REPORTS=$(FPR_ECO_REPORTS) FPR_KIT=$(FPR_KIT) \
-	  FPR_ECO_SETUP_MARGIN=$(call FPR_SETTING,FPR_ECO_SETUP_MARGIN) FPR_ECO_HOLD_MARGIN=$(call FPR_SETTING,FPR_ECO_HOLD_MARGIN) \
-	  FPR_ECO_TNS_PERCENT=$(call FPR_SETTING,FPR_ECO_TNS_PERCENT) \
-	  FPR_REPAIR_ITERATIONS=$(call FPR_SETTING,FPR_REPAIR_ITERATIONS) FILL_CELLS="$(call FPR_SETTING,FILL_CELLS)" \
-	  taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(FPR_ECO_LOGS)/6_0_eco.log 2>&1 \
-	  || { tail -20 $(FPR_ECO_LOGS)/6_0_eco.log; exit 1; }
-	$(ORFS_ECO) do-6_report do-gds
-	mkdir -p $(FPR_ECO_STAMPS)
+	$(call FPR_ECO_ROUND,$(FPR_VARIANT),$(FPR_ECO_VARIANT))
+	touch $@
+
+$(FPR_ECO2_STAMPS)/eco.hash: FORCE
+	@$(FPR_HASH) $@ --files $(FPR_ECO_FILES) $(FPR_SDC) --sections ECO ROUTING
+
+$(FPR_ECO2_STAMPS)/eco.done: $(FPR_ECO2_STAMPS)/eco.hash $(FPR_ECO_STAMPS)/eco.done
+	$(call FPR_ECO_ROUND,$(FPR_ECO_VARIANT),$(FPR_ECO2_VARIANT))
 	touch $@
 
 include flow/views.mk

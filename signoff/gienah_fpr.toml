@@ -2,9 +2,10 @@ include = "signoff/gienah_fpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final files come from the ECO variant. -D variant=base judges the routed database before the ECO.
+# The final files come from the second ECO round. -D variant=eco judges the first round's result, and
+# -D variant=base the routed database before the ECO.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/gienah_fpr/base/1_2_yosys.v"
