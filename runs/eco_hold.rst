@@ -194,3 +194,18 @@ without a wire:
    fpr: ECO: the wires of 1434 nets changed, 0 of them outside the nets that the ECO edited or freed
 
 No net was left without a wire. Its sign-off is in run closure_b.
+
+*Trial G* (the script of 43528e7, by hand, cores 0 to 7): a second ECO round on closure_b's first-round ECO
+database, with the parasitics that closure_b's sign-off extracted from it. On those parasitics the first
+setup pass needed 5 resized gates and 13 pin swaps to reach +0.008 ns (24 violating endpoints with the
+margin), the slew repair inserted 8 buffers, and the antenna repair before the route 79 nets' worth of
+changes. Its route then left 42 nets without a wire, and the ECO stopped at its own check::
+
+   fpr: router markers left: 199 on held nets alone, 15 others
+   fpr: route: the wires of 119 nets changed, 0 of them outside the nets that the ECO edited or freed
+   [ERROR FLW-0912] 42 nets have no wire after the ECO's route: {cds_diff\[121\]} ...
+
+The likeliest cause, not traced: its input came from the first-round script of 9a71df0, which cleared the
+route guides of every held net and did not restore them, so freed nets of the second round had no guides to
+be routed by. The script of
+43528e7 restores them; a second round on a first round made by that script is trial G2.
