@@ -106,3 +106,22 @@ placed layout         utilization 55.8%, no row across a macro               PAS
 
 The fresh modes and the fast corner's macro leads (0.147 to 0.236 ns fast fresh) are listed by the check
 and not judged; the window applies at slow.
+
+Sign-off of ECO trial F
+-----------------------
+
+Trial F (run eco_hold) ran the ECO script of 43528e7 by hand on the same routed base, with a second antenna
+repair after the route and the held nets' route guides restored. Sign-off on its database, in the clone of
+closure_a (cores 8 to 14):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.23199 ns ... 14 of 21019 endpoints miss, by 1.07 ns
+   FAIL  electrical   (6 pins over the data transition, worst 0.8133 ns)
+   FAIL  record       fail setup_slack_ns: -0.23199, recorded as -0.75627 (that clone's record is clean_pass's)
+   figures: ... setup_slack_ns=-0.23199 hold_slack_ns=0.027843 ... power_mw=73.15 ...
+   SIGNOFF FAIL gienah_fpr (not signed off): 26 passed; failed: slack, record; open: electrical
+
+Setup, hold and slew are closure_b's to the picosecond, and the antenna check passes. The own checks were
+not run on trial F's database.
