@@ -209,3 +209,31 @@ The likeliest cause, not traced: its input came from the first-round script of 9
 route guides of every held net and did not restore them, so freed nets of the second round had no guides to
 be routed by. The script of
 43528e7 restores them; a second round on a first round made by that script is trial G2.
+
+*Trial G2* (the same script, by hand, cores 0 to 7): a second ECO round on trial F's database, with the
+parasitics that trial F's sign-off extracted from it. Its timing of its input read sign-off's figures (setup
+-0.23 ns, TNS -1.07 ns, hold +0.03 ns).
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 29 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 15 nets.
+   [INFO RSZ-0094] Found 24 endpoints with setup violations.
+       final |  5 resized | 13 pin swaps |    0.008 | ... u_ref_dist/g_buffer.word_index_q\[2\]$_DFF_P_/D
+   fpr: ECO changed 29 cells and 107 nets
+   fpr: 10 nets outside the touched ones changed their wires before the route: u_ref_dist/_01111_ ...
+   fpr: 107687 routed nets held with 1331599 shapes, 117 nets free and 454 neighbours of changed cells free
+   fpr: router markers left: 199 on held nets alone, 0 others
+   fpr: route: the wires of 112 nets changed, 0 of them outside the nets that the ECO edited or freed
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO GRT-0015] Inserted 4 diodes.
+   fpr: 108202 routed nets held with 1345305 shapes, 2 nets free and 54 neighbours of changed cells free
+   [INFO ANT-0002] Found 0 net violations.
+   fpr: ECO timing after repair
+   worst slack max 0.03
+   worst slack min 0.03
+   tns max 0.00
+
+On routed parasitics the setup misses needed only small changes: the first round's repair had been right in
+kind and short in amount, because it saw its new nets without wires. Sign-off on trial G2's database is in
+run closure_b.
