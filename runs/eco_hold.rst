@@ -234,6 +234,6 @@ parasitics that trial F's sign-off extracted from it. Its timing of its input re
    worst slack min 0.03
    tns max 0.00
 
-On routed parasitics the setup misses needed only small changes: the first round's repair had been right in
-kind and short in amount, because it saw its new nets without wires. Sign-off on trial G2's database is in
+On routed parasitics the setup misses needed only small changes, which fits the first round having timed
+its new nets without wires; that cause was not isolated. Sign-off on trial G2's database is in
 run closure_b.
