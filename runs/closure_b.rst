@@ -125,3 +125,35 @@ closure_a (cores 8 to 14):
 
 Setup, hold and slew are closure_b's to the picosecond, and the antenna check passes. The own checks were
 not run on trial F's database.
+
+Sign-off of ECO trial G2 (two rounds)
+-------------------------------------
+
+Trial G2 (run eco_hold) ran the ECO script of 43528e7 by hand as a second round on trial F's database, with
+the parasitics of trial F's sign-off; this is what the flow's second ECO round (ac32ed3) does through make,
+which has not run. The database was finished by the flow's report and GDS steps as variant ``eco2`` in the
+clone of closure_a, and sign-off ran there (cores 0 to 14, 18 minutes) with that clone's older pending rows
+and record:
+
+.. code-block:: text
+
+   PASS  antenna, parasitics, routing, drc, lvs, power, ir, macros, gatesim, mutants, coverage, ...
+   FAIL  electrical   fail pending/*: nothing fails under the pending row gienah_fpr:electrical:*
+   FAIL  slack        fail pending/hold/*: nothing fails under the pending row gienah_fpr:slack:hold/*
+                      fail setup/func/slow_1p08V_125C: -0.15297 ns (at least 0), u_ref_dist/g_buffer.slot_read_q
+                      to u_ref_dist/g_buffer.word_index_q[3]; 9 of 21019 endpoints miss, by 0.7469 ns in all
+   FAIL  record       fail setup_slack_ns: -0.15297, recorded as -0.75627 (that clone's record is clean_pass's)
+   figures: ... setup_slack_ns=-0.15297 hold_slack_ns=0.027866 ... power_mw=73.155 ...
+   SIGNOFF FAIL gienah_fpr (not signed off): 26 passed; failed: slack, electrical, record
+
+Electrical failed only on its stale pending row: no pin is over the data transition limit any more. With the
+repository's pending rows, setup is the one sign-off miss. The own checks on this database (``make
+own-checks`` in that clone, pointed at its files and sign-off's parasitics) pass except the trunk rule
+(850 segments): skew 0.337 ns, insertion 2.133 ns, macro clock leads 0.370 to 0.487 ns at slow aged, scan
+shift and both reset-state checks.
+
+Each ECO round read its endpoints met before its route (+0.016 ns in the first, +0.008 ns in the second,
+on sign-off's parasitics for the nets that existed), and sign-off after the route read -0.232 and -0.153 ns.
+The worst path ends on an ``sg13g2_a21oi_2`` driving 90 fF into an ``sg13g2_buf_8`` ahead of a 142 fF net to
+``word_index_q[3]``; the ECO's buffering pass failed on every driver it tried (RSZ-0075), so only sizing and
+pin swaps acted.

@@ -50,6 +50,7 @@ closure_b, base          GDS              b4e462d    +0.01       0.00       n/a 
 eco_hold, trial E        ECO, sign-off    b4e462d    -0.217      -1.42      met        n/a    0        n/a
 closure_b, ECO           sign-off         b4e462d    -0.232      -1.07      +0.028     n/a    0        2,176,730
 eco_hold, trial F        ECO, sign-off    b4e462d    -0.232      -1.07      +0.028     n/a    0        2,176,773
+eco_hold, trial G2       ECO 2, sign-off  b4e462d    -0.153      -0.75      +0.028     n/a    0        2,177,033
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
