@@ -297,9 +297,9 @@ integration:
 * Setup misses by 0.232 ns at func slow aged, at 14 endpoints inside
   ``u_ref_dist``. The paths lie inside the block, so the models' port arcs do
   not show them. Hold is met in every mode (+0.028 ns).
-* Six nets break the antenna rule (ratios 221 to 259 against 200). The ECO
-  script of the final commit repairs them in a second round, which an ECO
-  trial on the same base showed (run eco_hold, trial F), but that database is
-  not the one whose views are described here.
-* Six pins exceed the 0.8 ns data transition by up to 13 ps at slow.
+* Six nets break the antenna rule (ratios 221 to 259 against 200), and six
+  pins exceed the 0.8 ns data transition by up to 13 ps at slow. Two ECO
+  rounds run by hand with the final scripts on the same base (run eco_hold,
+  trial G2) pass both checks and miss setup by 0.153 ns, but no views were
+  written from that database.
 * The clock trunk rule has 850 segments off rule in the trunk report.
