@@ -62,4 +62,6 @@ read worse than earlier rows for the same layout quality. Other records of this 
 clock_tables_fix, netlist_reset_x, eco_hold, lanes78 and views_readback. closure_b ran ``make signoff`` from a clean clone: its base
 stages match closure_a's databases, so its placement and base rows repeat closure_a's figures. The sign-off
 rows for eco_hold trial E and closure_b's ECO give sign-off's own slack and DRC marker count; trial E's
-database had 53 open nets, and closure_b's ECO failed the antenna check on 6 nets.
+database had 53 open nets, and closure_b's ECO failed the antenna check on 6 nets. Trials F and G2 ran the
+final ECO script by hand on closure_b's routed base, G2 as a second round on F's database; their sign-off
+rows passed the antenna check.
