@@ -126,6 +126,48 @@ proc fpr::outside_changes {before rerouted label} {
   return $outside
 }
 
+# Removes the wires of the named nets, so that the router routes them from their guides.
+proc fpr::free_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# One antenna repair: the nets whose pins changed (diodes change the pins of the nets they protect) and the
+# nets whose wires the repair changed.
+proc fpr::antenna_repair {args} {
+  set cells_before [fpr::cells]
+  set nets_before [fpr::nets]
+  set wires_before [fpr::wire_digests]
+  repair_antennas {*}$args
+  set changed [fpr::touched_nets $cells_before $nets_before]
+  foreach name [fpr::changed_wires $wires_before] {
+    if {$name ni $changed} {
+      lappend changed $name
+    }
+  }
+  return [list $changed $cells_before]
+}
+
+# Routes the named nets, whose wires are gone, with every other routed net held, and stops the ECO if any
+# net is then without a wire. Returns the nets that the route freed besides the named ones.
+proc fpr::route_nets {names cells_before route_args drc_report label} {
+  set held [fpr::hold_routes $names [fpr::changed_regions $cells_before]]
+  set freed $::fpr::neighbours
+  detailed_route {*}$route_args
+  fpr::report_markers $drc_report $held
+  fpr::release_routes $held
+  set open [fpr::nets_without_wire]
+  if {[llength $open]} {
+    utl::error FLW 912 "[llength $open] nets have no wire after the ECO's $label: [lrange $open 0 9]"
+  }
+  return $freed
+}
+
 # Hold delay cells on paths that miss setup, stepped down the delay ladder while every path through them
 # keeps the hold margin. Hold repair earlier in the flow placed two long delay cells on each of some input
 # paths whose hold then had 0.5 ns to spare at the fast corner on sign-off's parasitics, and whose setup
@@ -217,6 +259,22 @@ if {$spef_dir ne ""} {
 }
 fpr::report_state "before repair"
 
+# PARASITICS OF CHANGED NETS
+# The resizer estimates each net that a repair changes anew, from its parasitics source. On a routed design
+# repair_timing sets that source to detailed routing, under which a changed net got no wire at all (EST-0027,
+# wire load models) and every buffering move failed (RSZ-0075). In a probe on trial F's database, sizing and
+# pin swaps took -0.232 ns to -0.016 ns in nine moves that way, and the path to u_ref_dist's word index
+# register 3, which the repair left at +0.027 ns, read -0.153 ns at sign-off on trial G2. So the nets that the
+# repair changes are estimated from placement, with wire capacitance scaled per corner as sign-off scales it,
+# while every other net keeps its extracted parasitics; for the length of the repair, repair_timing's
+# question whether the design is routed is answered no, so that it keeps that source. In the same probe
+# sizing then stopped at -0.092 ns and buffering inserted 54 buffers.
+est::set_parasitics_src placement
+rename ::design_is_routed ::fpr::design_is_routed
+proc ::design_is_routed {args} {
+  return 0
+}
+
 # REPAIR
 # With FPR_ECO_EDITS at 0 the ECO makes no repair and must leave every wire as it found it.
 set edits [expr {![info exists ::env(FPR_ECO_EDITS)] || $::env(FPR_ECO_EDITS)}]
@@ -287,6 +345,8 @@ if {$edits} {
     -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
   repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 }
+rename ::design_is_routed {}
+rename ::fpr::design_is_routed ::design_is_routed
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked while the placer runs. A resized capture flop
@@ -317,12 +377,7 @@ check_placement -verbose
 # INCREMENTAL ROUTING
 set touched [fpr::touched_nets $cells_before $nets_before]
 puts "fpr: ECO changed $changed_cells cells and [llength $touched] nets"
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+fpr::free_wires $touched
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Nets whose wires changed or went between the snapshot and the route, although the repair did not touch
@@ -333,12 +388,9 @@ set lost {}
 foreach name $before_route {
   if {$name ni $touched} {
     lappend lost $name
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
+fpr::free_wires $lost
 puts "fpr: [llength $lost] nets outside the touched ones changed their wires before the route: [lrange $lost 0 9]"
 lappend touched {*}$lost
 
@@ -346,16 +398,7 @@ lappend touched {*}$lost
 # The antenna repair works on the changed nets' global routes before they are routed, with a margin on the
 # ratio, as the global-route stage repairs every net. Diodes change the pins of the nets they protect, and
 # any other net whose wire the repair changes is routed too.
-set cells_before_diodes [fpr::cells]
-set nets_before_diodes [fpr::nets]
-set wires_before_diodes [fpr::wire_digests]
-repair_antennas -iterations 5 -ratio_margin 20
-set diode_nets [fpr::touched_nets $cells_before_diodes $nets_before_diodes]
-foreach name [fpr::changed_wires $wires_before_diodes] {
-  if {$name ni $diode_nets} {
-    lappend diode_nets $name
-  }
-}
+set diode_nets [lindex [fpr::antenna_repair -iterations 5 -ratio_margin 20] 0]
 # The repair leaves wires that it builds from global routes on the nets that had none, which are the touched
 # ones (1,246 nets on closure_a's base). With them in place, the route of run closure_b's first ECO stopped
 # because two pins beside them had no access point (DRT-1231); they are the likeliest cause. So every touched
@@ -365,12 +408,7 @@ foreach name $diode_nets {
     lappend touched $name
   }
 }
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+fpr::free_wires $touched
 puts "fpr: the antenna repair before the route changed [llength $diode_nets] nets"
 # The router flags the held double-width nets' copies against themselves (about 200 spacing markers that no
 # iteration can clear, since those nets are fixed), and spends some minutes on each iteration over them. The
@@ -381,16 +419,8 @@ set route_args [list -output_drc $reports/eco_route_drc.rpt -no_pin_access \
 pin_access
 set rerouted $touched
 if {[llength $touched]} {
-  set held [fpr::hold_routes $touched [fpr::changed_regions $cells_before]]
-  lappend rerouted {*}$::fpr::neighbours
-  detailed_route {*}$route_args
-  fpr::report_markers $reports/eco_route_drc.rpt $held
-  fpr::release_routes $held
+  lappend rerouted {*}[fpr::route_nets $touched $cells_before $route_args $reports/eco_route_drc.rpt "route"]
   fpr::outside_changes $wires_before $rerouted "route"
-  set open [fpr::nets_without_wire]
-  if {[llength $open]} {
-    utl::error FLW 912 "[llength $open] nets have no wire after the ECO's route: [lrange $open 0 9]"
-  }
 } else {
   puts "fpr: no net to route"
 }
@@ -400,35 +430,14 @@ if {[llength $touched]} {
 # are routed again as above. Held nets get their route guides back after each route, since a second repair
 # without them left 53 nets without a wire in trial E.
 if {[check_antennas]} {
-  set cells_before_diodes [fpr::cells]
-  set nets_before_diodes [fpr::nets]
-  set wires_before_diodes [fpr::wire_digests]
-  repair_antennas
-  set diode_nets [fpr::touched_nets $cells_before_diodes $nets_before_diodes]
-  foreach name [fpr::changed_wires $wires_before_diodes] {
-    if {$name ni $diode_nets} {
-      lappend diode_nets $name
-    }
-  }
-  foreach name $diode_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  lassign [fpr::antenna_repair] diode_nets cells_before_diodes
+  fpr::free_wires $diode_nets
   lappend rerouted {*}$diode_nets
   puts "fpr: the antenna repair after the route changed [llength $diode_nets] nets"
   if {[llength $diode_nets]} {
     pin_access
-    set held [fpr::hold_routes $diode_nets [fpr::changed_regions $cells_before_diodes]]
-    lappend rerouted {*}$::fpr::neighbours
-    detailed_route {*}$route_args
-    fpr::report_markers $reports/eco_route_drc.rpt $held
-    fpr::release_routes $held
-    set open [fpr::nets_without_wire]
-    if {[llength $open]} {
-      utl::error FLW 912 "[llength $open] nets have no wire after the ECO's antenna route: [lrange $open 0 9]"
-    }
+    lappend rerouted {*}[fpr::route_nets $diode_nets $cells_before_diodes $route_args $reports/eco_route_drc.rpt \
+      "antenna route"]
   }
 }
 check_antennas -report_file $reports/eco_antennas.log
