@@ -268,7 +268,7 @@ fpr::report_state "before repair"
 # repair changes are estimated from placement, with wire capacitance scaled per corner as sign-off scales it,
 # while every other net keeps its extracted parasitics; for the length of the repair, repair_timing's
 # question whether the design is routed is answered no, so that it keeps that source. In the same probe
-# sizing then stopped at -0.092 ns and buffering inserted 54 buffers.
+# sizing then stopped at -0.092 ns, as it read the sizes' effect on the changed nets.
 est::set_parasitics_src placement
 rename ::design_is_routed ::fpr::design_is_routed
 proc ::design_is_routed {args} {
@@ -334,14 +334,15 @@ if {$edits} {
 if {$edits} {
   fpr::trim_hold_delays [fpr::setting FPR_ECO_HOLD_MARGIN]
 }
-# Setup is repaired by sizing and pin swaps first. Removing a buffer inside the incremental global route
-# stops the resizer (RSZ-0074), so no pass removes one. Sizing left 3 endpoints at -0.075 ns with the margin
-# on closure_a's base, each behind a gate that has no larger size in the kit (sg13g2_o21ai_1, sg13g2_xor2_1)
-# driving a long wire, so a second pass may insert buffers on what is left.
+# Setup is repaired by sizing and pin swaps only. Removing a buffer inside the incremental global route
+# stops the resizer (RSZ-0074), so no pass removes one. No pass inserts one either: with the changed nets
+# estimated from placement, the buffering pass of trial R1 on closure_b's base put a string of 38
+# single-fanout sg13g2_buf_1 on one net of u_ref_dist (driver _06924_), which it read as met and which the
+# routed database read at -1.86 ns. Sizing left 3 endpoints at -0.075 ns with the margin on closure_a's base,
+# each behind a gate that has no larger size in the kit; a second ECO round repairs on the first round's
+# extracted parasitics.
 if {$edits} {
   repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
-    -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
-  repair_timing -setup -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
     -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
   repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 }
