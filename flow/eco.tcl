@@ -168,6 +168,60 @@ proc fpr::route_nets {names cells_before route_args drc_report label} {
   return $freed
 }
 
+# Logic gates on paths that still miss setup whose output slews over the limit get a buffer beside them that
+# takes their whole load. Returns the number of buffers inserted.
+proc fpr::isolate_slow_drivers {slew_limit buffer} {
+  set block [ord::get_db_block]
+  set master_buffer [[ord::get_db] findMaster $buffer]
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set net [get_nets -of_objects $pin]
+      if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]
+          || [dict exists $done [get_full_name $net]]} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+      if {[llength [$db_net getBTerms]]} {
+        continue
+      }
+      dict set done [get_full_name $net] 1
+      set loads {}
+      foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set index 0
+      while {[$block findNet slow_driver_$index] ne "NULL" || [$block findInst slow_driver_${index}_buf] ne "NULL"} {
+        incr index
+      }
+      set name slow_driver_$index
+      set inst [odb::dbInst_create $block $master_buffer ${name}_buf]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType SIGNAL
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $db_net
+      [$inst findITerm X] connect $output
+      $inst setLocation {*}[[sta::sta_to_db_inst $cell] getLocation]
+      $inst setPlacementStatus PLACED
+      puts [format "fpr: %s (%s) drove %s at %.3f ns, now through %s" [get_full_name $cell] $master \
+        [get_full_name $net] [get_property $pin slew_max] ${name}_buf]
+    }
+  }
+  return [dict size $done]
+}
+
 # Hold delay cells on paths that miss setup, stepped down the delay ladder while every path through them
 # keeps the hold margin. Hold repair earlier in the flow placed two long delay cells on each of some input
 # paths whose hold then had 0.5 ns to spare at the fast corner on sign-off's parasitics, and whose setup
@@ -344,6 +398,18 @@ if {$edits} {
 if {$edits} {
   repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
     -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
+}
+
+# SLOW DRIVERS
+# A gate that sizing left with an output slew over 0.4 ns on a path that misses setup drives more wire than any
+# of its sizes can. On trial R2b the two misses left after two rounds (-0.070 ns, u_ref_dist's word index
+# registers 2 and 3) end on an sg13g2_a21oi_2 that drives 92 fF at 0.61 ns into a repeater 350 um away.
+# Such a gate gets an sg13g2_buf_4 beside it, and sizing runs again.
+if {$edits && [fpr::isolate_slow_drivers 0.4 sg13g2_buf_4]} {
+  repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns [fpr::setting FPR_ECO_TNS_PERCENT] \
+    -setup_margin [fpr::setting FPR_ECO_SETUP_MARGIN] -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
+}
+if {$edits} {
   repair_timing -hold -hold_margin [fpr::setting FPR_ECO_HOLD_MARGIN] -verbose
 }
 rename ::design_is_routed {}

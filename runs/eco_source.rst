@@ -94,3 +94,90 @@ The sizing pass now stops where it reads the changed nets with wire (-0.102 ns, 
 ``u_ref_dist``'s word index registers), instead of reading the misses as met. The last figures are the ECO's
 own extraction with nominal capacitance at both corners, which reads setup optimistic against sign-off
 (capacitance x1.12 at slow); they are not sign-off's.
+
+Trial R2b (second round)
+------------------------
+
+Trial R1b's database was finished as variant ``ecoR1b`` in the run4 clone, sign-off extracted its
+parasitics (``--only parasitics``), and the ECO script of 38161b6 ran on it as the second round. Sign-off's
+timing of R1b's database, read by the ECO, was -0.11 ns, against the -0.102 ns that R1b's sizing had read
+before its route:
+
+.. code-block:: text
+
+   fpr: ECO timing before repair
+   worst slack max -0.11
+   tns max -0.27
+   [INFO RSZ-0038] Inserted 9 buffers in 15 nets.
+       final |  0 |  5 |  0 | 0 |  3 | -0.0% | -0.070 | ... u_ref_dist/g_buffer.word_index_q\[2\]$_DFF_P_/D
+   fpr: ECO changed 27 cells and 73 nets
+   fpr: 107773 routed nets held with 1334450 shapes, 84 nets free and 402 neighbours of changed cells free
+
+Sign-off of R2b's database, from an export of 38161b6 with the run4 clone's flow results (cores 8 to 14,
+24 minutes):
+
+.. code-block:: text
+
+   OPEN  slack        59 of 60 items passed
+   FAIL  record       fail setup_slack_ns: -0.070457, recorded as -0.23198 (within 0.146)
+   figures: ... wire_length_um=5.3362e+06 power_mw=73.157 period_ns=7.3 setup_slack_ns=-0.070457
+            hold_slack_ns=0.027723 ...
+   SIGNOFF FAIL gienah_fpr (not signed off): 27 passed; failed: record; open: slack
+
+Setup missed by 0.0705 ns at two endpoints (``word_index_q[2]`` and ``[3]``), which is what the second
+round's sizing read before its route. Antenna, electrical, parasitics, DRC and LVS passed. The record check
+failed because the export's record is closure_b's; a run with ``--record`` renews it.
+
+Both misses end on an ``sg13g2_a21oi_2`` (``u_ref_dist/_07262_`` and ``_07264_``) at x 1,251 um that drives
+92 fF at 0.61 ns slew into a repeater 350 um east, ahead of a 142 fF net to the register at x 2,245 um. The
+register sits beside its eight loads in ``u_pix_out``, 1 mm from its input logic, and no size of the gate
+carries that wire.
+
+Trial R3 (slow drivers)
+-----------------------
+
+A step after the sizing pass now puts an ``sg13g2_buf_4`` beside each logic gate whose output slews over
+0.4 ns on a path that still misses setup, moves the gate's loads to it, and sizes again. ``insert_buffer``
+crashed in this OpenROAD (signal 11 in ``dbBlock::makeNewInstName``), so the step builds the buffer with
+odb calls. It ran by hand as a third round on R2b's database, with R2b's sign-off parasitics, four threads
+on cores 8 to 11:
+
+.. code-block:: text
+
+   fpr: ECO timing before repair
+   worst slack max -0.07
+       final |  0 |  0 |  0 | 0 |  1 | +0.0% | -0.082 | ... u_ref_dist/g_buffer.word_index_q\[3\]$_DFF_P_/D
+   fpr: u_ref_dist/_07262_ (sg13g2_a21oi_2) drove u_ref_dist/g_buffer.word_index[3] at 0.557 ns, now through slow_driver_0_buf
+   fpr: u_ref_dist/_07264_ (sg13g2_a21oi_2) drove u_ref_dist/g_buffer.word_index[2] at 0.482 ns, now through slow_driver_1_buf
+       0* |  0 |  0 |  0 | 0 |  0 | +0.0% | -0.186 | ... u_ref_dist/g_buffer.word_index_q\[3\]$_DFF_P_/D
+    final |  0 |  2 |  0 | 0 |  1 | +0.0% |  0.002 | ... u_ref_dist/g_buffer.j_q\[0\]\[0\]$_SDFFCE_PN0P_/D
+   fpr: ECO changed 5 cells and 18 nets
+   fpr: ECO: the wires of 22 nets changed, 0 of them outside the nets that the ECO edited or freed
+
+Sign-off of R3's database (finished as variant ``ecoR3`` in the run4 clone, cores 8 to 14, 23 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        60 of 61 items passed
+           fail pending/setup/*: nothing fails under the pending row gienah_fpr:slack:setup/*: remove the row
+   FAIL  record       fail setup_slack_ns: 0.004418, recorded as -0.23198 (within 0.146)
+   figures: ... power_mw=73.159 period_ns=7.3 setup_slack_ns=0.004418 hold_slack_ns=0.027722 ...
+   SIGNOFF FAIL gienah_fpr (not signed off): 27 passed; failed: slack, record
+
+Setup is met at every mode and corner (+0.004 ns at func slow aged) and hold at +0.028 ns. The two failures
+are bookkeeping of that export: its pending row for setup, under which nothing fails, and its record, which
+is closure_b's. The own checks were not run on R3's database. The step has not run through ``make``: the
+flow's two rounds would now take it in each round, which no run has tried.
+
+============================== ============ ============ ============ ============
+figure                         R1b (round   R2b (round   R3 (round 3, closure_b
+                               1, by hand)  2, by hand)  by hand)     ECO (make)
+============================== ============ ============ ============ ============
+setup at func slow aged, ns    -0.11        -0.0705      +0.0044      -0.232
+ECO's own read before route    -0.102       -0.070       +0.002       +0.016
+hold, ns                       n/a          +0.028       +0.028       +0.028
+antenna                        n/a          pass         pass         6 nets
+============================== ============ ============ ============ ============
+
+R1b's setup is sign-off's timing read by the second round's ECO from sign-off's parasitics; its full
+sign-off was not run.
