@@ -5,6 +5,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from clock_nets import trunk_nets, wire_shapes  # noqa: E402
 from verdict import CannotRun, main  # noqa: E402
 
 RESULTS = "build/flow/results/ihp-sg13g2/gienah_fpr/base"
@@ -18,17 +19,9 @@ parser.add_argument("--report", default="build/checks/trunk_report.txt")
 options = parser.parse_args()
 
 
-def is_leaf(master):
-    return master.isBlock() or master.isSequential() or master.findMTerm("GCLK") is not None
-
-
 def touches(box, boxes):
     return any(box.xMin() <= other.xMax() and other.xMin() <= box.xMax() and
                box.yMin() <= other.yMax() and other.yMin() <= box.yMax() for other in boxes)
-
-
-def passes_clock(master):
-    return not master.isBlock() and (not master.isSequential() or master.findMTerm("GCLK") is not None)
 
 
 def check():
@@ -39,30 +32,10 @@ def check():
     dbu = block.getDbUnitsPerMicron()
 
     # CLOCK NETWORK
-    # Every net from a clock port through buffers, inverters and clock gates. A trunk net drives no register,
-    # macro or clock gate.
-    trunks = []
-    leaves = 0
-    for root in ROOTS:
-        bterm = block.findBTerm(root)
-        if bterm is None or bterm.getNet() is None:
-            raise CannotRun(f"no net on port {root}")
-        nets = [bterm.getNet()]
-        seen = set()
-        while nets:
-            net = nets.pop()
-            if net.getId() in seen:
-                continue
-            seen.add(net.getId())
-            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            if any(is_leaf(iterm.getInst().getMaster()) for iterm in sinks):
-                leaves += 1
-            else:
-                trunks.append((root, net))
-            for iterm in sinks:
-                for output in iterm.getInst().getITerms():
-                    if output.isOutputSignal() and output.getNet() is not None and passes_clock(output.getInst().getMaster()):
-                        nets.append(output.getNet())
+    try:
+        trunks, leaves = trunk_nets(block, ROOTS)
+    except ValueError as error:
+        raise CannotRun(str(error))
     if not trunks:
         raise CannotRun("the clock network has no trunk net; the tree is not built")
 
@@ -82,36 +55,30 @@ def check():
             failures.append(f"{net.getName()}: not routed")
             lines.append("  not routed")
             continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        piece = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(piece):
-                shape = piece.shape
-                if shape.isVia():
-                    counts["vias"] += 1
-                    continue
-                layer = shape.getTechLayer().getName()
-                width = min(shape.getDX(), shape.getDY())
-                length = max(shape.getDX(), shape.getDY()) - width
-                default = shape.getTechLayer().getWidth()
-                counts["segments"] += 1
-                if layer in TRUNK_LAYERS and width >= 2 * default:
-                    status = "ok"
-                elif layer not in TRUNK_LAYERS and length <= PIN_ACCESS_UM * dbu and touches(shape.getBox(), pins):
-                    status = "pin access"
-                    counts["pin access"] += 1
-                elif layer in TRUNK_LAYERS:
-                    status = f"OFF RULE: {width / dbu:.2f} um wide, needs {2 * default / dbu:.2f}"
-                else:
-                    status = f"OFF RULE: on {layer}"
-                lines.append(f"  {layer:<7} width {width / dbu:5.2f} um  length {length / dbu:8.2f} um  "
-                             f"({shape.xMin() / dbu:.2f}, {shape.yMin() / dbu:.2f}) to "
-                             f"({shape.xMax() / dbu:.2f}, {shape.yMax() / dbu:.2f})  {status}")
-                if status.startswith("OFF"):
-                    failures.append(f"{net.getName()}: {layer} segment at ({shape.xMin() / dbu:.2f}, "
-                                    f"{shape.yMin() / dbu:.2f}) {status[10:]}")
+        for shape in wire_shapes(wire):
+            if shape.isVia():
+                counts["vias"] += 1
+                continue
+            layer = shape.getTechLayer().getName()
+            width = min(shape.getDX(), shape.getDY())
+            length = max(shape.getDX(), shape.getDY()) - width
+            default = shape.getTechLayer().getWidth()
+            counts["segments"] += 1
+            if layer in TRUNK_LAYERS and width >= 2 * default:
+                status = "ok"
+            elif layer not in TRUNK_LAYERS and length <= PIN_ACCESS_UM * dbu and touches(shape.getBox(), pins):
+                status = "pin access"
+                counts["pin access"] += 1
+            elif layer in TRUNK_LAYERS:
+                status = f"OFF RULE: {width / dbu:.2f} um wide, needs {2 * default / dbu:.2f}"
+            else:
+                status = f"OFF RULE: on {layer}"
+            lines.append(f"  {layer:<7} width {width / dbu:5.2f} um  length {length / dbu:8.2f} um  "
+                         f"({shape.xMin() / dbu:.2f}, {shape.yMin() / dbu:.2f}) to "
+                         f"({shape.xMax() / dbu:.2f}, {shape.yMax() / dbu:.2f})  {status}")
+            if status.startswith("OFF"):
+                failures.append(f"{net.getName()}: {layer} segment at ({shape.xMin() / dbu:.2f}, "
+                                f"{shape.yMin() / dbu:.2f}) {status[10:]}")
 
     # REPORT
     summary = (f"{len(trunks)} trunk nets ({sum(1 for root, _ in trunks if root == 'clk')} on clk), {leaves} leaf nets, "

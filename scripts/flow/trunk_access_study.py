@@ -1,7 +1,11 @@
 import collections
 import sys
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from clock_nets import trunk_nets, wire_shapes  # noqa: E402
 
 ROOTS = ("clk", "apb_pclk")
 LOWER = ("Metal2", "Metal3")
@@ -16,46 +20,17 @@ block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 
-def is_leaf(master):
-    return master.isBlock() or master.isSequential() or master.findMTerm("GCLK") is not None
-
-
-def passes_clock(master):
-    return not master.isBlock() and (not master.isSequential() or master.findMTerm("GCLK") is not None)
-
-
-def wire_shapes(net):
+def layer_boxes(net):
     wire = net.getWire()
     if wire is None:
         return
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            if not piece.shape.isVia():
-                yield piece.shape.getTechLayer().getName(), piece.shape.getBox()
+    for shape in wire_shapes(wire):
+        if not shape.isVia():
+            yield shape.getTechLayer().getName(), shape.getBox()
 
 
 # TRUNK NETS
-# The same walk as the trunk report: clock nets that drive no register, macro or clock gate.
-trunks = []
-seen = set()
-for root in ROOTS:
-    pending = [block.findBTerm(root).getNet()]
-    while pending:
-        net = pending.pop()
-        if net.getId() in seen:
-            continue
-        seen.add(net.getId())
-        sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if not any(is_leaf(iterm.getInst().getMaster()) for iterm in sinks):
-            trunks.append(net)
-        for iterm in sinks:
-            for output in iterm.getInst().getITerms():
-                if output.isOutputSignal() and output.getNet() is not None and passes_clock(output.getInst().getMaster()):
-                    pending.append(output.getNet())
+trunks = [net for root, net in trunk_nets(block, ROOTS)[0]]
 trunk_ids = {net.getId() for net in trunks}
 
 # METAL4 OF OTHER NETS
@@ -76,7 +51,7 @@ for net in block.getNets():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() == "Metal4":
                     add_box(box)
     elif net.getId() not in trunk_ids:
-        for layer, box in wire_shapes(net):
+        for layer, box in layer_boxes(net):
             if layer == "Metal4":
                 add_box(box)
 
@@ -96,7 +71,7 @@ counts = collections.Counter()
 reach = int(PIN_ACCESS_UM * dbu)
 window = int(WINDOW_UM * dbu)
 for net in trunks:
-    lower = [box for layer, box in wire_shapes(net) if layer in LOWER]
+    lower = [box for layer, box in layer_boxes(net) if layer in LOWER]
     for iterm in net.getITerms():
         pin = iterm.getBBox()
         length = sum(max(box.dx(), box.dy()) for box in lower
