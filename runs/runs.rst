@@ -51,6 +51,10 @@ eco_hold, trial E        ECO, sign-off    b4e462d    -0.217      -1.42      met 
 closure_b, ECO           sign-off         b4e462d    -0.232      -1.07      +0.028     n/a    0        2,176,730
 eco_hold, trial F        ECO, sign-off    b4e462d    -0.232      -1.07      +0.028     n/a    0        2,176,773
 eco_hold, trial G2       ECO 2, sign-off  b4e462d    -0.153      -0.75      +0.028     n/a    0        2,177,033
+closure_c, base          GDS              b4e462d    +0.01       0.00       n/a        0      0        2,172,683
+eco_source, trial R2b    ECO 2, sign-off  b4e462d    -0.0705     -0.14      +0.028     n/a    0        2,177,495
+closure_c, sign-off      ECO 2, sign-off  b4e462d    -0.0705     -0.14      +0.028     n/a    0        2,177,495
+eco_source, trial R3     ECO 3, sign-off  b4e462d    +0.004      0.00       +0.028     n/a    0        2,177,566
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -64,4 +68,8 @@ stages match closure_a's databases, so its placement and base rows repeat closur
 rows for eco_hold trial E and closure_b's ECO give sign-off's own slack and DRC marker count; trial E's
 database had 53 open nets, and closure_b's ECO failed the antenna check on 6 nets. Trials F and G2 ran the
 final ECO script by hand on closure_b's routed base, G2 as a second round on F's database; their sign-off
-rows passed the antenna check.
+rows passed the antenna check. closure_c ran ``make signoff``
+from a clean clone of 38161b6: every stage came from that commit, and its base databases equal closure_b's
+(MD5), so its base row repeats closure_b's. Trials R2b and R3 (run eco_source) ran the ECO by hand on the same
+base, R2b as the second round of 38161b6's script (with closure_c's figures) and R3 as a third round
+with the slow-driver step of 3d0f222.

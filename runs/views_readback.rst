@@ -208,3 +208,32 @@ target wrote every view and ended with::
    views-check: PASS
 
 The flat setup slack at func slow equals sign-off's on the same database.
+
+Views of closure_c's final database
+-----------------------------------
+
+``make views`` and ``make views-check`` ran in closure_c's clone at 38161b6 on its final database (the second
+ECO round), with ``FPR_CPUS=8-14`` while that run's sign-off went on on cores 0 to 7. The views target
+wrote every view and passed (16:20 to 16:27), and the read-back passed:
+
+.. code-block:: text
+
+   outline 2720.16 x 1372.68 um, class BLOCK
+   pins on south edge, Metal2: 162 / north edge, Metal2: 97 / east edge, Metal3: 69 / west edge, Metal3: 18
+   insertion clk      min 1.363 ns  max 2.007 ns       (slow aged model)
+   insertion clk      min 1.275 ns  max 1.882 ns       (slow fresh model)
+   insertion clk      min 0.570 ns  max 0.904 ns       (fast fresh model)
+   aged to fresh clk insertion 1.067
+   arc from afe_data[0]      setup slack   0.449 ns    (slow aged model)
+   netlist: 110218 instances
+   parasitics: 264 drivers without a load, 0 loaded drivers without parasitics, 0 drivers with partial parasitics
+   mean arrival clk      1.865 ns                      (flat, func, slow SPEF)
+   worst slack max -0.070
+   worst slack min 0.112
+   labels: 348 of 348 LEF pins matched, 348 labels in the GDS
+   PASS read_gds
+   views-check: PASS
+
+The flat read of func at the slow corner gives sign-off's setup slack on this database (-0.070 ns), and the
+fresh and shift modes read 0.273, 1.525, 0.482 and 0.900 ns. The trunk report was written and, as before, is
+not read back.
