@@ -166,8 +166,11 @@ Sign-off of R3's database (finished as variant ``ecoR3`` in the run4 clone, core
 
 Setup is met at every mode and corner (+0.004 ns at func slow aged) and hold at +0.028 ns. The two failures
 are bookkeeping of that export: its pending row for setup, under which nothing fails, and its record, which
-is closure_b's. The own checks were not run on R3's database. The step has not run through ``make``: the
-flow's two rounds would now take it in each round, which no run has tried.
+is closure_b's. The own checks ran on R3's database from the repository at fb91aa3 (``make own-checks``
+with ``CHECK_ODB`` and the other inputs pointed at it, cores 8 to 14): scan shift, reset state on the RTL
+and the netlist, clock slew, skew (0.337 ns), insertion (2.133 ns), macro leads (0.369 to 0.488 ns),
+TopMetal2 spacing and the placed layout passed, and the trunk rule failed (850 segments). The step has not
+run through ``make``: the flow's two rounds would now take it in each round, which no run has tried.
 
 ============================== ============ ============ ============ ============
 figure                         R1b (round   R2b (round   R3 (round 3, closure_b
