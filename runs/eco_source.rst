@@ -12,20 +12,20 @@ with closure_a's base sign-off parasitics (the two bases are the same database),
 Probes
 ------
 
-=====  =================================================================  ===========================
-probe  what ran                                                           path to word_index_q[3]
-=====  =================================================================  ===========================
-P1     SPEF read, ``global_route -start_incremental``, ``repair_design``    -0.1815 ns at each step
-P2     the ECO script up to the setup repair (commit 35d4b17)             -0.1815 ns up to the hold
-                                                                          delay trim; +0.0272 ns
-                                                                          after the setup repair
-P3     P2 with ``estimate_parasitics -placement`` before the SPEF read     stopped: ``EST-0104
-                                                                          inconsistent parasitics
-                                                                          state`` in repair_design
-P4     P2 with the placement source kept through the repair              +0.0365 ns after the setup
-                                                                          repair (sizing, then
-                                                                          buffering)
-=====  =================================================================  ===========================
+=====  =====================================================================  ===========================
+probe  what ran                                                               path to word_index_q[3]
+=====  =====================================================================  ===========================
+P1     SPEF read, ``global_route -start_incremental``, ``repair_design``      -0.1815 ns at each step
+P2     the ECO script up to the setup repair (commit 35d4b17)                 -0.1815 ns up to the hold
+                                                                              delay trim; +0.0272 ns
+                                                                              after the setup repair
+P3     P2 with ``estimate_parasitics -placement`` before the SPEF read        stopped: ``EST-0104
+                                                                              inconsistent parasitics
+                                                                              state`` in repair_design
+P4     P2 with the placement source kept through the repair                   +0.0365 ns after the setup
+                                                                              repair (sizing, then
+                                                                              buffering)
+=====  =====================================================================  ===========================
 
 In P2 the setup repair printed ``EST-0027 no estimated parasitics. Using wire load models`` and took the
 worst slack from -0.232 ns to -0.016 ns in nine moves (two resizes, seven pin swaps); its buffering pass
