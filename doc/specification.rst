@@ -371,14 +371,25 @@ throughput, ``LANES/4`` pixels per cycle. It is set after the first full-size
 placement, so that the placed cell count comes nearest 31,000.
 
 Synthesis keeps every register of the RTL under its RTL name, and maps the
-small unpacked arrays to one register per element. The copies that the RTL
-keeps for timing would otherwise be merged with their originals. At six lanes
-the keep gives 10,303 flops against 9,485 for a plain synthesis that honours
-only the RTL's own keep attributes, 818 more, and about 2% of the synthesized
-area. Since the keep also holds registers that reach nothing, the RTL has
-none: the column buffer's band and row-begin registers, which only fed three
-outputs that the top left open, were removed (4 flops at six and seven lanes,
-4 at eight).
+small unpacked arrays to one register per element. At six lanes the keep
+gives 10,303 flops against 9,483 for a plain synthesis that honours only the
+RTL's own keep attributes, 820 more (run keep_breakdown). Every one of them is
+a flop that opt_merge would fold into an equal one:
+
+* 625 are the copies that the RTL keeps for timing, the lanes' product
+  copies for the update adders and the column buffer's queue data select.
+  The RTL's own keep holds such a copy but lets the original be folded into
+  it, so one register would again drive both loads.
+* 36 are the top bits of the product registers, which equal a lower bit.
+* 159 are equal registers that the RTL does not mark as copies: the lanes'
+  pixel and update error registers, the five low column address bits that
+  equal the lane column, and two bits of the CDS pair's lane and group.
+
+The keep holds no constant register, since opt_dff still removes those.
+Because it would also hold registers that reach nothing, the RTL has none:
+the column buffer's band and row-begin registers, which only fed three
+outputs that the top left open, were removed (4 flops at six and seven
+lanes, 4 at eight).
 
 RTL freeze
 ----------
