@@ -84,8 +84,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_repair.tcl
-# The detailed router's settings live in this hook, which the ECO sources too.
-export PRE_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/detail_route.tcl
+# The detailed router's settings live in flow/detail_route.tcl, which the ECO sources too.
+export PRE_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/route_trunk.tcl
 # The hook after global routing repairs timing and then antennas, in place of the stock steps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
