@@ -7,10 +7,11 @@ buffer (east) and the host's APB (north). The behaviour at the ports is
 specified in the interface note (Gienah-FPR interface), and the structure and
 budgets in the specification.
 
-Every figure below names the run it came from: the final database of run
-closure_c (``make signoff`` from a clean checkout of one commit, after two ECO
-rounds), which is not signed off (see Open items), and the read-back of its
-views in that run. No release run was made.
+Every figure below names the run it came from: the final database of the
+release run (``make signoff`` from a clean checkout of commit 313802a, after
+two ECO rounds), which signed off with SIGNOFF PASS, and the read-back of its
+views (run views_readback). The clock trunk rule, an own check, stays open
+(see Open items).
 
 Hand-off views
 --------------
@@ -121,7 +122,7 @@ The specification allows a static drop of 3% per rail. The block's own limit
 is the whole 3%, measured from its TopMetal1 pins to the cells. The
 drops of the chip grid and of the block add, so the chip budget must hold the
 chip grid's drop to the straps plus the block's share. On the workload test
-of run closure_c the block drew 73.16 mW at the typical corner, and its own
+of the release run the block drew 73.16 mW at the typical corner, and its own
 static drop was 3.42 mV (0.28%) on ``VDD`` and 1.62 mV (0.13%) on ``VSS``,
 which leaves most of its share unused.
 
@@ -148,18 +149,18 @@ register arrival as their clock tree path arcs.
 
 ============ ================== ================== ================
 corner       mean arrival,      earliest register  latest register
-             closure_c          (model)            (model)
+             release            (model)            (model)
 ============ ================== ================== ================
 slow, aged   1.865 ns           1.363 ns           2.007 ns
 slow, fresh  1.806 ns           1.275 ns           1.882 ns
 fast, fresh  0.819 ns           0.570 ns           0.904 ns
 ============ ================== ================== ================
 
-The mean arrivals come from the sign-off report of closure_c's final database
+The mean arrivals come from the sign-off report of the release run's final database
 and lie midway between the early and late arrival with the OCV derates. The
-model figures come from the read-back of closure_c's views and carry no OCV
+model figures come from the read-back of that run's views and carry no OCV
 derate. The flat read-back of the views measured the same three mean
-arrivals and sign-off's setup slack (-0.070 ns at slow aged). ``apb_pclk`` arrives at 0.913 ns (slow, aged) and 0.401 ns (fast,
+arrivals and sign-off's setup slack (+0.013 ns at slow aged). ``apb_pclk`` arrives at 0.913 ns (slow, aged) and 0.401 ns (fast,
 fresh) on the mean.
 
 Port budgets
@@ -245,7 +246,7 @@ Test
 ``test_mode`` is static, 0 in function and 1 for scan test. Scan shift runs
 at 40 ns on both clock ports with ``test_mode`` and ``scan_en`` high, and the
 clock gates pass the clock while ``scan_en`` is high. The chains were stitched
-by location after placement (closure_c, whose placement equals closure_b's):
+by location after placement (release run, whose placement equals closure_b's):
 
 ===== ============ ======
 chain clock        flops
@@ -261,7 +262,7 @@ chain clock        flops
 ===== ============ ======
 
 A full load therefore takes 1,401 shift cycles (56 us at 40 ns). No chain
-mixes clocks, and the scan shift simulation on the final netlist of closure_c
+mixes clocks, and the scan shift simulation on the final netlist of the release run
 passed through all eight chains.
 
 Pixel stream and row commands
@@ -292,13 +293,10 @@ TIMEOUT setting, and the missing words become fillers.
 Open items
 ----------
 
-The closure_c database is not signed off, and these items bear on
+The release run's database is signed off (SIGNOFF PASS). These items bear on
 integration:
 
-* Setup misses by 0.0705 ns at func slow aged, at 2 endpoints inside
-  ``u_ref_dist`` (its word index registers). The paths lie inside the block,
-  so the models' port arcs do not show them. Hold is met in every mode
-  (+0.028 ns), and antenna, transition and the other electrical limits are
-  met. An ECO step added after that run met setup on a database made by hand
-  (run eco_source, trial R3), from which no views were written.
+* Setup has 0.013 ns to spare at func slow aged inside the block, and hold
+  0.027 ns at the fast corner, so the margins are thin. The paths lie inside
+  the block, so the models' port arcs do not show them.
 * The clock trunk rule has 850 segments off rule in the trunk report.

@@ -55,6 +55,9 @@ closure_c, base          GDS              b4e462d    +0.01       0.00       n/a 
 eco_source, trial R2b    ECO 2, sign-off  b4e462d    -0.0705     -0.14      +0.028     n/a    0        2,177,495
 closure_c, sign-off      ECO 2, sign-off  b4e462d    -0.0705     -0.14      +0.028     n/a    0        2,177,495
 eco_source, trial R3     ECO 3, sign-off  b4e462d    +0.004      0.00       +0.028     n/a    0        2,177,566
+release, base            GDS              b4e462d    +0.01       0.00       n/a        0      0        2,172,683
+release, sign-off        ECO 2, sign-off  b4e462d    +0.013      0.00       +0.027     n/a    0        2,177,488
+trunk_guides, T3b        detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -72,4 +75,8 @@ rows passed the antenna check. closure_c ran ``make signoff``
 from a clean clone of 38161b6: every stage came from that commit, and its base databases equal closure_b's
 (MD5), so its base row repeats closure_b's. Trials R2b and R3 (run eco_source) ran the ECO by hand on the same
 base, R2b as the second round of 38161b6's script (with closure_c's figures) and R3 as a third round
-with the slow-driver step of 3d0f222.
+with the slow-driver step of 3d0f222. The release run
+ran ``make signoff`` from a clean clone of 313802a, with the slow-driver step in both ECO rounds; its base
+databases equal closure_c's (MD5), and its sign-off verdict was SIGNOFF PASS. trunk_guides T3b routed
+closure_c's global route again with the trunk guides cut to the pins and gave 235 trunk segments off rule
+against 850.

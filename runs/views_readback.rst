@@ -237,3 +237,32 @@ wrote every view and passed (16:20 to 16:27), and the read-back passed:
 The flat read of func at the slow corner gives sign-off's setup slack on this database (-0.070 ns), and the
 fresh and shift modes read 0.273, 1.525, 0.482 and 0.900 ns. The trunk report was written and, as before, is
 not read back.
+
+Views of the release run's final database
+-----------------------------------------
+
+``make views`` and ``make views-check`` ran in the release run's clone at 313802a on its final database, with
+``FPR_CPUS=4-7`` after that run had ended, while ``signoff run ... --release`` ran on cores 0 to 3. The views
+target wrote every view and passed (20:58 to 21:04), and the read-back passed:
+
+.. code-block:: text
+
+   outline 2720.16 x 1372.68 um, class BLOCK
+   pins on south edge, Metal2: 162 / north edge, Metal2: 97 / east edge, Metal3: 69 / west edge, Metal3: 18
+   insertion clk      min 1.363 ns  max 2.007 ns       (slow aged model)
+   insertion clk      min 1.275 ns  max 1.882 ns       (slow fresh model)
+   insertion clk      min 0.570 ns  max 0.904 ns       (fast fresh model)
+   aged to fresh clk insertion 1.067
+   arc from afe_data[0]      setup slack   0.449 ns    (slow aged model)
+   netlist: 110218 instances
+   mean arrival clk      1.865 ns                      (flat, func, slow SPEF)
+   worst slack max 0.013
+   worst slack min 0.113
+   labels: 348 of 348 LEF pins matched, 348 labels in the GDS
+   PASS read_gds
+   views-check: PASS
+
+The flat read of func at the slow corner gives sign-off's setup slack on this database (+0.013 ns). The fresh
+and shift modes read 0.270, 1.497, 0.482 and 0.900 ns, and the fast fresh hold 0.059 ns. The clock figures
+equal closure_c's, since the ECO rounds hold every clock net. The trunk report was written with its 850
+segments off rule, and, as before, is not read back.
