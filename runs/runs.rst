@@ -58,6 +58,7 @@ eco_source, trial R3     ECO 3, sign-off  b4e462d    +0.004      0.00       +0.0
 release, base            GDS              b4e462d    +0.01       0.00       n/a        0      0        2,172,683
 release, sign-off        ECO 2, sign-off  b4e462d    +0.013      0.00       +0.027     n/a    0        2,177,488
 trunk_guides, T3b        detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
+trunk_guides, T4         ECO 2, sign-off  b4e462d    +0.013      0.00       +0.032     n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -79,4 +80,5 @@ with the slow-driver step of 3d0f222. The release run
 ran ``make signoff`` from a clean clone of 313802a, with the slow-driver step in both ECO rounds; its base
 databases equal closure_c's (MD5), and its sign-off verdict was SIGNOFF PASS. trunk_guides T3b routed
 closure_c's global route again with the trunk guides cut to the pins and gave 235 trunk segments off rule
-against 850.
+against 850; T4 took the route stage's database with the cut (242) through both ECO rounds and sign-off by
+hand.

@@ -64,10 +64,32 @@ the router leaves a guide where it finds that cheaper, and it has no layer range
 runs 4.3 um and then 7.7 um on Metal3 to two Metal4 branches, where the global route had taken Metal5. We did
 not find why the router prefers those hops to a Metal4 landing over the pin.
 
+Trial T4: the rest of the flow
+------------------------------
+
+The route-stage database above was taken on through the committed flow of 0aa36a0 in a scratch clone
+(cores 8 to 14, eight threads): the base's finish, both ECO rounds, ``signoff run`` and the own checks, with
+the earlier stages' results and stamps copied from closure_c, which equal that commit's. It is not a clean
+checkout run.
+
+.. code-block:: text
+
+   round 1: worst slack max -0.23 ... final -0.080 ... slow-driver step ... final +0.022
+   round 2: worst slack max -0.01 ... final +0.012
+   PASS  slack        60 of 60 items passed       setup_slack_ns=0.012862 hold_slack_ns=0.032388
+   FAIL  record       16 of 17 items passed
+           fail excepted_endpoints: 13476, recorded as 13468 (within 0.02)
+   SIGNOFF FAIL gienah_fpr (not signed off): 28 passed; failed: record
+   FAIL trunk rule: 242 problems
+
+Every other sign-off check passed, DRC, LVS, antenna and electrical among them. The record check compares
+the figures with runs/signoff.csv, which then held the release run's, and the count of endpoints under
+exceptions differs by 8 on this database; a run with ``--record`` writes the file instead. The own checks
+pass except the trunk rule: skew 0.333 ns, insertion 2.136 ns, macro leads 0.382 to 0.489 ns at slow aged.
+
 Not checked
 -----------
 
-* Only the detailed route was run. Timing, the clock checks, the ECO rounds and sign-off have not run on a
-  database with cut guides, and the first clean ``make signoff`` with the hook will be the first.
+* T4 is a trial from copied stages, not a clean ``make signoff``; none has run with the hook yet.
 * The signal nets were routed again in both trials, with no marker left, but their wire length and timing
   were not compared with the base's.
