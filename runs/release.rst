@@ -70,6 +70,22 @@ hold, typical               +0.065       +0.109       +0.065       +0.109
 hold, fast                  +0.027       +0.059       +0.027       +0.059
 =========================== ============ ============ ============ ============
 
+Release bars
+------------
+
+``signoff run signoff/gienah_fpr.toml --release --out build/signoff/release`` ran afterwards in the same
+clone on the same final files, on cores 0 to 3 (20:55 to 21:45):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS gienah_fpr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its report gives ``release: true``. The record check now compares runs/signoff.csv, which the run above
+had written. The pending list then held only the project's own trunk rule row, whose key ``signoff`` does
+not judge, so the release bars were run with that own check open.
+
 Own checks
 ----------
 
