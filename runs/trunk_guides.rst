@@ -64,6 +64,12 @@ the router leaves a guide where it finds that cheaper, and it has no layer range
 runs 4.3 um and then 7.7 um on Metal3 to two Metal4 branches, where the global route had taken Metal5. We did
 not find why the router prefers those hops to a Metal4 landing over the pin.
 
+A second idea was tested and refuted. If the hops reach a Metal4 wire that the router placed elsewhere in a
+7.2 um wide Metal4 guide, then cutting the Metal4 guides over each pin to the pin's width (plus 0.6 um each
+side) should force the climb over the pin. Trial T5 did both cuts (2,857 Metal4 guide pieces) on the same
+global route and left 277 segments off rule, more than T3b's 235, with no marker left (29 minutes). The
+Metal4 cut is therefore not in the flow.
+
 Trial T4: the rest of the flow
 ------------------------------
 
