@@ -1,4 +1,6 @@
 import argparse
+import collections
+import math
 import sys
 from pathlib import Path
 
@@ -12,6 +14,7 @@ RESULTS = "build/flow/results/ihp-sg13g2/gienah_fpr/base"
 ROOTS = ("clk", "apb_pclk")
 TRUNK_LAYERS = ("Metal4", "Metal5")
 PIN_ACCESS_UM = 2.0                    # longest wire below Metal4 that may land on a pin
+BIN = 20000                            # spatial index cell, in database units
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb")
@@ -22,6 +25,107 @@ options = parser.parse_args()
 def touches(box, boxes):
     return any(box.xMin() <= other.xMax() and other.xMin() <= box.xMax() and
                box.yMin() <= other.yMax() and other.yMin() <= box.yMax() for other in boxes)
+
+
+def gap(first, second):
+    dx = max(0, first.xMin() - second.xMax(), second.xMin() - first.xMax())
+    dy = max(0, first.yMin() - second.yMax(), second.yMin() - first.yMax())
+    return math.hypot(dx, dy)
+
+
+# SHAPES OF OTHER NETS
+# Every shape on Metal4 and Metal5: routed wires and the via pads on those layers, the supply nets' special
+# wires and vias, macro pins and obstructions, and routing blockages. The owner is a net id, or None where a
+# shape belongs to no net (an obstruction), which counts as another net for every trunk net.
+class ShapeIndex:
+    def __init__(self):
+        self.bins = collections.defaultdict(list)
+
+    def add(self, layer, rect, owner):
+        for x in range(rect.xMin() // BIN, rect.xMax() // BIN + 1):
+            for y in range(rect.yMin() // BIN, rect.yMax() // BIN + 1):
+                self.bins[layer, x, y].append((rect, owner))
+
+    def nearest_other(self, layer, rect, owner, reach):
+        best = None
+        for x in range((rect.xMin() - reach) // BIN, (rect.xMax() + reach) // BIN + 1):
+            for y in range((rect.yMin() - reach) // BIN, (rect.yMax() + reach) // BIN + 1):
+                for other, other_owner in self.bins.get((layer, x, y), ()):
+                    if other_owner is not None and other_owner == owner:
+                        continue
+                    distance = gap(rect, other)
+                    if distance < reach and (best is None or distance < best[0]):
+                        best = (distance, other_owner)
+        return best
+
+
+ORIENTS = {"R0": lambda x, y: (x, y), "R90": lambda x, y: (-y, x), "R180": lambda x, y: (-x, -y),
+           "R270": lambda x, y: (y, -x), "MX": lambda x, y: (x, -y), "MY": lambda x, y: (-x, y),
+           "MXR90": lambda x, y: (y, x), "MYR90": lambda x, y: (-y, -x)}
+
+
+def placed(inst, box):
+    turn = ORIENTS.get(inst.getOrient())
+    if turn is None:
+        raise CannotRun(f"{inst.getName()}: orientation {inst.getOrient()} not handled")
+    origin_x, origin_y = inst.getOrigin()
+    x1, y1 = turn(box.xMin(), box.yMin())
+    x2, y2 = turn(box.xMax(), box.yMax())
+    return odb.Rect(min(x1, x2) + origin_x, min(y1, y2) + origin_y, max(x1, x2) + origin_x, max(y1, y2) + origin_y)
+
+
+def index_shapes(block):
+    index = ShapeIndex()
+    layers = set(TRUNK_LAYERS)
+
+    def via_boxes(via, x, y, owner):
+        for box in via.getBoxes():
+            layer = box.getTechLayer()
+            if layer is not None and layer.getName() in layers:
+                index.add(layer.getName(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y),
+                          owner)
+
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    x, y = sbox.getViaXY()
+                    via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y, net.getId())
+                elif sbox.getTechLayer().getName() in layers:
+                    index.add(sbox.getTechLayer().getName(),
+                              odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), net.getId())
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    via_boxes(shape.getTechVia() or shape.getVia(), piece.point.x(), piece.point.y(), net.getId())
+                elif shape.getTechLayer().getName() in layers:
+                    index.add(shape.getTechLayer().getName(), shape.getBox(), net.getId())
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        for iterm in inst.getITerms():
+            owner = iterm.getNet().getId() if iterm.getNet() is not None else None
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() in layers:
+                        index.add(box.getTechLayer().getName(), placed(inst, box), owner)
+        for box in master.getObstructions():
+            if box.getTechLayer() is not None and box.getTechLayer().getName() in layers:
+                index.add(box.getTechLayer().getName(), placed(inst, box), None)
+    for blockage in block.getObstructions():
+        box = blockage.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() in layers:
+            index.add(box.getTechLayer().getName(), odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), None)
+    return index
 
 
 def check():
@@ -40,9 +144,11 @@ def check():
         raise CannotRun("the clock network has no trunk net; the tree is not built")
 
     # SEGMENTS
+    index = index_shapes(block)
+    names = {net.getId(): net.getName() for net in block.getNets()}
     lines = []
     failures = []
-    counts = {"segments": 0, "pin access": 0, "vias": 0}
+    counts = {"segments": 0, "pin access": 0, "vias": 0, "spacing": 0}
     for root, net in trunks:
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         rule = net.getNonDefaultRule()
@@ -73,6 +179,14 @@ def check():
                 status = f"OFF RULE: {width / dbu:.2f} um wide, needs {2 * default / dbu:.2f}"
             else:
                 status = f"OFF RULE: on {layer}"
+            if layer in TRUNK_LAYERS:
+                spacing = 2 * shape.getTechLayer().getSpacing()
+                nearest = index.nearest_other(layer, shape.getBox(), net.getId(), spacing)
+                if nearest is not None:
+                    other = names.get(nearest[1], "an obstruction") if nearest[1] is not None else "an obstruction"
+                    counts["spacing"] += 1
+                    clearance = f"{nearest[0] / dbu:.3f} um from {other}, needs {spacing / dbu:.2f}"
+                    status = f"{status}; {clearance}" if status.startswith("OFF") else f"OFF RULE: {clearance}"
             lines.append(f"  {layer:<7} width {width / dbu:5.2f} um  length {length / dbu:8.2f} um  "
                          f"({shape.xMin() / dbu:.2f}, {shape.yMin() / dbu:.2f}) to "
                          f"({shape.xMax() / dbu:.2f}, {shape.yMax() / dbu:.2f})  {status}")
@@ -83,14 +197,16 @@ def check():
     # REPORT
     summary = (f"{len(trunks)} trunk nets ({sum(1 for root, _ in trunks if root == 'clk')} on clk), {leaves} leaf nets, "
                f"{counts['segments']} wire segments, {counts['pin access']} of them pin access, {counts['vias']} vias, "
-               f"{len(failures)} off rule")
+               f"{len(failures)} off rule, {counts['spacing']} of them closer to another net than twice the "
+               f"layer's minimum spacing")
     report = Path(options.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join([
         "Clock trunk report of gienah_fpr",
         f"layout {options.odb}",
-        f"rule: trunk wires on {' or '.join(TRUNK_LAYERS)} at twice the layer's default width; vias, and wires "
-        f"below Metal4 of up to {PIN_ACCESS_UM} um that land on a pin of the net, are pin access",
+        f"rule: trunk wires on {' or '.join(TRUNK_LAYERS)} at twice the layer's default width and at least twice "
+        f"the layer's minimum spacing from any shape of another net; vias, and wires below Metal4 of up to "
+        f"{PIN_ACCESS_UM} um that land on a pin of the net, are pin access",
         summary, "", *lines, ""]))
     print(summary)
     print(f"report: {report}")
