@@ -109,7 +109,7 @@ $(FPR_STAMPS)/groute.done: $(FPR_STAMPS)/groute.hash $(FPR_STAMPS)/cts.done
 route: $(FPR_STAMPS)/route.done
 
 $(FPR_STAMPS)/route.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/fpr.tcl --sections ROUTING FINISH
+	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/fpr.tcl flow/layers.tcl --sections ROUTING FINISH
 
 $(FPR_STAMPS)/route.done: $(FPR_STAMPS)/route.hash $(FPR_STAMPS)/groute.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
