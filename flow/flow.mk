@@ -100,16 +100,24 @@ $(FPR_STAMPS)/cts.done: $(FPR_STAMPS)/cts.hash $(FPR_STAMPS)/place.done
 groute: $(FPR_STAMPS)/groute.done
 
 $(FPR_STAMPS)/groute.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/fpr.tcl --sections ROUTING
+	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/fpr.tcl \
+	  flow/route_trunk_first.tcl flow/route_trunk.tcl flow/detail_route.tcl --sections ROUTING
 
+# The stage ends with the trunk nets routed alone on Metal4 and Metal5 (flow/route_trunk_first.tcl), in a
+# session of its own, written back into 5_1_grt.odb.
 $(FPR_STAMPS)/groute.done: $(FPR_STAMPS)/groute.hash $(FPR_STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
+	FPR_TRUNK_ODB=$(FPR_RESULTS)/5_1_grt.odb FPR_TRUNK_REPORTS=$(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(FPR_VARIANT) \
+	  FPR_THREADS=8 taskset -c $(FPR_CPUS) openroad -no_init -exit flow/route_trunk_first.tcl \
+	  > $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(FPR_VARIANT)/5_1_trunk.log 2>&1 || \
+	  { tail -40 $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(FPR_VARIANT)/5_1_trunk.log; exit 1; }
+	@grep "^fpr:" $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(FPR_VARIANT)/5_1_trunk.log
 	touch $@
 
 route: $(FPR_STAMPS)/route.done
 
 $(FPR_STAMPS)/route.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/fpr.tcl flow/layers.tcl --sections ROUTING FINISH
+	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/fpr.tcl --sections ROUTING FINISH
 
 $(FPR_STAMPS)/route.done: $(FPR_STAMPS)/route.hash $(FPR_STAMPS)/groute.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

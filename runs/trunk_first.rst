@@ -1,0 +1,117 @@
+Trunk rule: trunk nets routed first
+===================================
+
+The fourth attempt at the trunk rule, of a different kind from the three of runs trunk_study and
+trunk_guides: before changing the flow, the remaining hops were read from the layout, and the route stage was
+then changed at the cause that the reading showed.
+
+Cause of the remaining hops
+---------------------------
+
+``scripts/flow/trunk_hop_causes.py`` takes every trunk wire below Metal4 that the trunk report counts off rule,
+finds the pin of its net nearest to it, and sorts the shapes of other nets on Metal2 to Metal4 within 0.3 um of
+that pin: the supply grid (the Metal1-to-TopMetal1 via stacks and straps), another trunk net, or a signal net.
+The first of these found names the class. It ran on three databases:
+
+=============================== ================== ================== ======================
+class                           release 1.0 final  T4 route stage     T6 trunk alone
+=============================== ================== ================== ======================
+supply shapes over the pin      0                  0                  0
+trunk shapes over the pin       153 (559 um)       40 (137 um)        36 (93 um)
+signal shapes over the pin      613 (2,169 um)     184 (700 um)       0
+nothing over the pin            84 (356 um)        18 (71 um)         160 (633 um)
+total off rule                  850                242                196
+=============================== ================== ================== ======================
+
+"Release 1.0 final" is run release's ``eco2/6_final.odb``; "T4 route stage" is trial T4's ``base/5_route.odb``
+(the route stage of 0aa36a0, guides below Metal4 cut to the pins); "T6 trunk alone" is the database after
+the first route of trial T6 below, in which only the 457 trunk nets had guides and no other net had a wire.
+
+Read against the candidates:
+
+* The core grid's via stacks are beside no pin that a hop starts from: 0 segments in every database. Metal2
+  to Metal4 over the trunk pins is free of supply shapes.
+* Signal wires lie over most of the pins in the full route (184 of 242), but they are not what makes the
+  hops: with no signal net routed at all (T6's first route), 196 hops remain, 160 of them with nothing of any
+  other net over the pin. The router makes them on an empty layout.
+* Other trunk nets' double-width Metal4 wires lie over the pin for 36 to 40 hops: a minority, and present
+  with the trunk alone as well.
+* The close-ups show what the router does instead of climbing: it lands the net's Metal4 wire on a track a
+  few um to the side of the pin, or joins two Metal4 branches at the pin, and carries the step on Metal3
+  (horizontal, like the step) rather than on Metal4 across its preferred direction or on Metal5 with two more
+  vias. Where global routing took Metal5 across, the detailed router still preferred the Metal3 hop out of
+  its cut guide, since a guide only adds cost. The same happens on the long ``sg13g2_buf_16`` output pins,
+  where the net climbed at one end of the 7.4 um pin and ran on Metal3 to the branches.
+
+``runs/trunk_hops_t4.png`` (T4's route, from ``scripts/flow/trunk_closeup.py``): on the left,
+``clknet_5_13__leaf`` of lane 0 at the input pin of ``clkbuf_leaf_24`` (window x 586 to 598 um, y 366 to 378
+um), a 4.8 um Metal3 hop joining the Metal4 branch that lands on the pin to a second one to the west; on the
+right, ``clknet_5_3__leaf`` of lane 0 at the 7.4 um output pin of its driver (x 314 to 338, y 244 to 258), the
+climb at the pin's west end and 12 um on Metal3 to two branches. ``runs/trunk_hops_t6_alone.png`` (T6's first
+route, the trunk alone): ``clknet_5_2__leaf`` of lane 1 at ``clkbuf_leaf_24``'s input (x 1500 to 1512, y 385
+to 397), a Metal4 wire landing 2 um west of the pin with a Metal3 step to it, and ``lane_clk`` of lane 1 (x 1864
+to 1882, y 317 to 329), an 8.6 um Metal3 run from ``clkbuf_0``'s input to its driver's pin, with no Metal4 at
+all. Colours: Metal1 grey, Metal2 green, Metal3 orange, Metal4 blue, Metal5 magenta; the net drawn strong,
+other nets light, the supply grid dark grey, cuts as dark squares, the net's pins outlined in black.
+
+The cause is therefore the router's cost model on the trunk nets themselves, not a blockage: with Metal2 and
+Metal3 open to them, hops of a few um there are cheaper than the double-width Metal4 or Metal5 detour, and
+guides cannot forbid them.
+
+Fix
+---
+
+The trunk nets are routed first and by themselves, with the signal layers set to Metal4 and Metal5 for that
+route, so that below Metal4 the router has only the via stack over each pin. Every other net's guides are
+held back meanwhile (the router routes only nets that have guides: after that route no other net had a wire)
+and then given back, with the layers of ``flow/layers.tcl`` restored. This is the last step of the
+global-route stage (``flow/route_trunk_first.tcl``, in a session of its own), which writes the result back
+into ``5_1_grt.odb``; the route stage's detailed route then takes every other net, in a new session, with the
+trunk in place. The guide cut of 0aa36a0 stays in the route stage's hook for any trunk net that the full
+route takes up again.
+
+Trials
+------
+
+All ran on release 1.0's global route (``base/5_1_grt.odb`` of run release, MD5-equal to closure_c's), seven
+threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router arguments
+(``-droute_end_iter 64``) and the guide cut of 0aa36a0:
+
+.. code-block:: text
+
+   T6  trunk first, signal layers Metal2 to Metal5, then the full route in the same session
+       first route (trunk only):  0th iteration 518 violations, 1st 1, 2nd 0
+       trunk report after it:     196 off rule, 0 closer than twice the spacing
+       full route:                26569 ... 0 violations, 24 min 39 s
+       trunk report after it:     198 off rule, 0 closer than twice the spacing
+   T7  trunk first, signal layers Metal4 and Metal5 for the first route, then Metal2 to Metal5 again
+       first route (trunk only):  0th iteration 646 violations, 1st 5, 2nd 0; 5 min with its pin access
+       trunk report after it:     0 off rule, 0 pin-access wires, 9911 vias, 0 closer than twice the spacing
+       full route, same session:  10% of the 0th iteration after 18 min, 0 violations so far; stopped
+   T8  T7's first route as the committed stage step (own session), then the route stage's hook and detailed
+       route in a new session
+       FIGURES
+
+T6 shows that a full route after the trunk-only one keeps the trunk (196 before, 198 after), and T7 that the
+trunk alone on Metal4 and Metal5 meets the rule. T7's full route, in the same session as the first, ran at
+about a tenth of T6's pace; we take it that the router kept the first call's layer range (its design is read
+once a session), which was not confirmed from its source. It was stopped, and the first route moved into a
+session of its own.
+
+Double spacing
+--------------
+
+The trunk report now also measures each trunk segment on Metal4 and Metal5 against the nearest shape of
+another net on its layer (other nets' wires and via pads, the supply straps and vias, macro pins and
+obstructions, routing blockages). On release 1.0's final database it counts 0 segments closer than 0.42 um,
+twice the minimum spacing of both layers: the router held the non-default rule's spacing there. With three
+times the spacing as the limit (a probe, not committed), 1,412 segments came within 0.63 um, the nearest
+at 0.44 um, which shows that the index of other nets' shapes is filled. On a copy of that database with a
+``VSS`` shape drawn 0.30 um beside a ``clk_trunk_a`` wire (``scripts/checks/trunk_spacing_bad.py``), the report
+counts that segment off rule (851 against 850).
+
+Not checked
+-----------
+
+* The trials routed the signal nets again with no marker left, but their wire length and timing were not
+  compared with the base's; the release run's record does that for the committed flow.
