@@ -86,6 +86,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_repair.tcl
 # The detailed router's settings live in flow/detail_route.tcl, which the ECO sources too.
 export PRE_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/route_trunk.tcl
+export POST_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/route_trunk_release.tcl
 # The hook after global routing repairs timing and then antennas, in place of the stock steps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1

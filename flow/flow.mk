@@ -101,7 +101,7 @@ groute: $(FPR_STAMPS)/groute.done
 
 $(FPR_STAMPS)/groute.hash: FORCE
 	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/fpr.tcl \
-	  flow/route_trunk_first.tcl flow/route_trunk.tcl flow/detail_route.tcl --sections ROUTING
+	  flow/route_trunk_first.tcl flow/trunk_guides.tcl flow/detail_route.tcl --sections ROUTING
 
 # The stage ends with the trunk nets routed alone on Metal4 and Metal5 (flow/route_trunk_first.tcl), in a
 # session of its own, written back into 5_1_grt.odb.
@@ -117,7 +117,8 @@ $(FPR_STAMPS)/groute.done: $(FPR_STAMPS)/groute.hash $(FPR_STAMPS)/cts.done
 route: $(FPR_STAMPS)/route.done
 
 $(FPR_STAMPS)/route.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/fpr.tcl --sections ROUTING FINISH
+	@$(FPR_HASH) $@ --files flow/detail_route.tcl flow/route_trunk.tcl flow/route_trunk_release.tcl flow/eco_routes.tcl flow/fpr.tcl \
+	  --sections ROUTING FINISH
 
 $(FPR_STAMPS)/route.done: $(FPR_STAMPS)/route.hash $(FPR_STAMPS)/groute.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,61 +1,36 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
 source $::env(FPR_ROOT)/flow/detail_route.tcl
-
-# TRUNK PIN ACCESS
-# Global routing leaves each trunk net a guide on Metal1 to Metal3 over the whole 7.2 um cell of every pin, and
-# the detailed router used them for jogs of up to 25 um below Metal4 (850 segments off the trunk rule on
-# closure_b's and closure_c's bases). Those guides are cut down to the pin widened by 0.2 um, so that the net
-# climbs to Metal4 over its pin. Trial T3b in run trunk_guides left 235. The global-route stage then routes the
-# trunk nets alone on Metal4 and Metal5 (flow/route_trunk_first.tcl, which sources this file first), and the
-# cut stays here for any trunk net that the full route takes up again.
+source $::env(FPR_ROOT)/flow/eco_routes.tcl
 set block [ord::get_db_block]
-set margin [fpr::dbu 0.2]
-set area [odb::Rect]
-set cut 0
+
+# TRUNK HELD
+# In the route stage the trunk nets arrive routed by the global-route stage's last step. Read back by a new
+# router session at the default width, their double-width wires were ripped and rerouted with 560 segments off
+# the rule (trial T8 of run trunk_first). So they are held for this route as the ECO holds nets
+# (flow/eco_routes.tcl): special nets whose shapes are copies of their wires, without guides, which the router
+# treats as fixed; flow/route_trunk_release.tcl (the stage's POST hook) gives them back their wires and guides.
+# Pin access is computed beforehand for the whole design, as in the ECO. The router flags the held nets'
+# copies against themselves (199 markers that no iteration can clear, in each ECO round of run release), so the
+# route stops after twelve iterations, where the route of run release had none left after eight, and the hook
+# after the route sorts the markers left into those on held nets alone and the rest.
+pin_access
+set ::fpr::trunk_held [fpr::hold_routes {}]
+set held_trunks 0
+foreach entry $::fpr::trunk_held {
+  if {[[lindex $entry 0] getNonDefaultRule] eq "NULL"} {
+    utl::error FLW 921 "[[lindex $entry 0] getName] has a wire before the route but is no trunk net"
+  }
+  incr held_trunks
+}
+set trunk_count 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
-  }
-
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set layer [$guide getLayer]
-    set kept [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    if {[$layer getName] ni {Metal1 Metal2 Metal3}} {
-      lappend guides $kept
-      continue
-    }
-    set found 0
-    foreach pin $pins {
-      set x1 [expr {max([$box xMin], [$pin xMin] - $margin)}]
-      set y1 [expr {max([$box yMin], [$pin yMin] - $margin)}]
-      set x2 [expr {min([$box xMax], [$pin xMax] + $margin)}]
-      set y2 [expr {min([$box yMax], [$pin yMax] + $margin)}]
-      if {$x1 < $x2 && $y1 < $y2} {
-        lappend guides [list $layer [$guide getViaLayer] $x1 $y1 $x2 $y2 [$guide isCongested]]
-        set found 1
-      }
-    }
-    if {$found} {
-      incr cut
-    } else {
-      lappend guides $kept
-    }
-  }
-
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer x1 y1 x2 y2 congested
-    $area init $x1 $y1 $x2 $y2
-    odb::dbGuide_create $net $layer $via_layer $area $congested
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr trunk_count
   }
 }
-puts "fpr: $cut trunk guides below Metal4 cut down to their pins"
+if {$held_trunks != $trunk_count} {
+  utl::error FLW 922 "$held_trunks of $trunk_count trunk nets held; the global-route stage routes them all"
+}
+set ::env(DETAILED_ROUTE_ARGS) "-no_pin_access [string map {{-droute_end_iter 64} {-droute_end_iter 12}} \
+  $::env(DETAILED_ROUTE_ARGS)]"
+puts "fpr: $held_trunks trunk nets held for the route; router arguments $::env(DETAILED_ROUTE_ARGS)"

@@ -12,7 +12,9 @@
 # the pace of T6's).
 read_db $::env(FPR_TRUNK_ODB)
 set_thread_count $::env(FPR_THREADS)
-source $::env(FPR_ROOT)/flow/route_trunk.tcl
+source $::env(FPR_ROOT)/flow/fpr.tcl
+source $::env(FPR_ROOT)/flow/detail_route.tcl
+source $::env(FPR_ROOT)/flow/trunk_guides.tcl
 
 set held {}
 set trunks 0
