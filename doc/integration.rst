@@ -36,7 +36,7 @@ file                          content
 ``gienah_fpr_fast.spef``      parasitics with 12% less capacitance, for the fast corner
 ``gienah_fpr_MODE.sdc``       constraints of func, func_fresh, shift and shift_fresh,
                               with the aging and OCV derates
-``gienah_fpr_trunk.rpt``      layer and width of every clock trunk segment
+``gienah_fpr_trunk.rpt``      layer, width and spacing of every clock trunk segment
 ============================= ==========================================================
 
 Each timing model is written in an OpenROAD session of its own, because a

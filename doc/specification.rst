@@ -299,7 +299,15 @@ rests on delay cells, which timing checks. Port registers on one clock stay with
 
 A trunk segment below Metal4 counts as pin access when it is at most 2.0 um
 long and lands on a pin of its net. Every other trunk segment must
-be on Metal4 or Metal5 at double width. The trunk report applies this rule.
+be on Metal4 or Metal5 at double width, with no shape of another net on its
+layer closer than twice the layer's minimum spacing. The trunk report applies
+this rule.
+
+The flow routes the trunk nets first and by themselves, at the end of the
+global-route stage, with the signal layers limited to Metal4 and Metal5, so
+that below Metal4 each trunk net has only the via stack over its pins. The
+route stage then holds them as fixed shapes while it routes every other net
+(run trunk_first).
 
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of

@@ -120,6 +120,39 @@ proc fpr::hold_routes {free_names {regions {}}} {
   return $held
 }
 
+# The router's markers, split into those whose every net is held and the rest. A marker between held nets
+# alone lies on wires that the ECO left as they were.
+proc fpr::report_markers {report held} {
+  set held_names [dict create]
+  foreach entry $held {
+    dict set held_names [[lindex $entry 0] getName] 1
+  }
+  set on_held 0
+  set others {}
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set own 1
+    foreach item [split [string trim $sources] " "] {
+      if {![string match net:* $item] || ![dict exists $held_names [string range $item 4 end]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      incr on_held
+    } else {
+      lappend others $sources
+    }
+  }
+  close $source
+  puts "fpr: router markers left: $on_held on held nets alone, [llength $others] others"
+  foreach sources [lrange $others 0 9] {
+    puts "fpr: marker on $sources"
+  }
+}
+
 # The outlines of the cells that are new or changed since a snapshot of fpr::cells, widened by a margin.
 proc fpr::changed_regions {cells_before {margin 1.0}} {
   set regions {}

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # treats as fixed; flow/route_trunk_release.tcl (the stage's POST hook) gives them back their wires and guides.
 # Pin access is computed beforehand for the whole design, as in the ECO. The router flags the held nets'
 # copies against themselves (199 markers that no iteration can clear, in each ECO round of run release), so the
-# route stops after twelve iterations, where the route of run release had none left after eight, and the hook
+# route stops after eight iterations (the route of run release had none left after eight, trial T9 none but those
+# on held nets, 339, after five), and the hook
 # after the route sorts the markers left into those on held nets alone and the rest.
 pin_access
 set ::fpr::trunk_held [fpr::hold_routes {}]
@@ -31,6 +32,6 @@ foreach net [$block getNets] {
 if {$held_trunks != $trunk_count} {
   utl::error FLW 922 "$held_trunks of $trunk_count trunk nets held; the global-route stage routes them all"
 }
-set ::env(DETAILED_ROUTE_ARGS) "-no_pin_access [string map {{-droute_end_iter 64} {-droute_end_iter 12}} \
+set ::env(DETAILED_ROUTE_ARGS) "-no_pin_access [string map {{-droute_end_iter 64} {-droute_end_iter 8}} \
   $::env(DETAILED_ROUTE_ARGS)]"
 puts "fpr: $held_trunks trunk nets held for the route; router arguments $::env(DETAILED_ROUTE_ARGS)"
