@@ -123,7 +123,8 @@ proc fpr::antenna_repair {args} {
 # Routes the named nets, whose wires are gone, with every other routed net held, and stops the ECO if any
 # net is then without a wire. Returns the nets that the route freed besides the named ones.
 proc fpr::route_nets {names cells_before route_args drc_report label} {
-  set held [fpr::hold_routes $names [fpr::changed_regions $cells_before]]
+  set held [fpr::hold_routes $names [fpr::changed_regions $cells_before] \
+    [[[[ord::get_db] getTech] findLayer Metal4] getSpacing]]
   set freed $::fpr::neighbours
   detailed_route {*}$route_args
   fpr::report_markers $drc_report $held

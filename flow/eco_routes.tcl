@@ -15,7 +15,10 @@ namespace eval fpr {}
 # the pins of held nets without an access point in the database (DRT-0300).
 # A net whose wire crosses one of the given regions (the new, moved or resized cells) stays free as well,
 # because it can short a new pin, and the router may move it. Double-width nets are always held.
-proc fpr::hold_routes {free_names {regions {}}} {
+# A double-width net's copies on Metal4 and Metal5 are drawn wider by the layer's spacing on every side
+# (grow_wide, in database units), so that the router keeps the rule's double spacing from the real wire: held
+# as they were, the route stage's signal nets came within 0.375 um of 18 trunk segments (trial T10).
+proc fpr::hold_routes {free_names {regions {}} {grow_wide 0}} {
   set block [ord::get_db_block]
   set free [dict create]
   foreach name $free_names {
@@ -64,7 +67,10 @@ proc fpr::hold_routes {free_names {regions {}}} {
           }
           lappend shapes [list via $via [$point getX] [$point getY]]
         } else {
-          lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set layer [$shape getTechLayer]
+          set grow [expr {$wide && [$layer getName] in {Metal4 Metal5} ? $grow_wide : 0}]
+          lappend shapes [list wire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+            [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
         }
         if {!$wide && !$crossing && [dict size $bins]} {
           set x1 [$shape xMin]

@@ -14,8 +14,10 @@ set block [ord::get_db_block]
 # route stops after eight iterations (the route of run release had none left after eight, trial T9 none but those
 # on held nets, 339, after five), and the hook
 # after the route sorts the markers left into those on held nets alone and the rest.
+# The copies on Metal4 and Metal5 are grown by the layer's spacing (0.21 um on both), so that the signal nets
+# keep the trunk's double spacing.
 pin_access
-set ::fpr::trunk_held [fpr::hold_routes {}]
+set ::fpr::trunk_held [fpr::hold_routes {} {} [[[[ord::get_db] getTech] findLayer Metal4] getSpacing]]
 set held_trunks 0
 foreach entry $::fpr::trunk_held {
   if {[[lindex $entry 0] getNonDefaultRule] eq "NULL"} {

@@ -38,6 +38,20 @@ puts "fpr: $trunks trunk nets routed first on Metal4 and Metal5, [llength $held]
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $::env(FPR_TRUNK_REPORTS)/5_1_trunk_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 
+# TRUNK ANTENNAS
+# Routed alone on Metal4 and Metal5, two trunk nets broke the cumulative antenna ratio at a buffer input (399
+# and 284 against 200, trial T10 of run trunk_first), and the route stage holds the trunk, so its own antenna
+# repair does not see them. They are repaired here, in this session, and routed again under the same layers.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route -output_drc $::env(FPR_TRUNK_REPORTS)/5_1_trunk_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+  incr rounds
+}
+puts "fpr: $rounds antenna repair rounds on the trunk"
+
 foreach entry $held {
   lassign $entry net guides
   foreach guide $guides {

@@ -65,17 +65,20 @@ The trunk nets are routed first and by themselves, with the signal layers set to
 route, so that below Metal4 the router has only the via stack over each pin. Every other net's guides are
 held back meanwhile (the router routes only nets that have guides: after that route no other net had a wire)
 and then given back, with the layers of ``flow/layers.tcl`` restored. This is the last step of the
-global-route stage (``flow/route_trunk_first.tcl``, in a session of its own), which writes the result back
-into ``5_1_grt.odb``; the route stage's detailed route then takes every other net, in a new session, with the
-trunk in place. The guide cut of 0aa36a0 stays in the route stage's hook for any trunk net that the full
-route takes up again.
+global-route stage (``flow/route_trunk_first.tcl``, in a session of its own, after the guide cut of 0aa36a0,
+now ``flow/trunk_guides.tcl``), which writes the result back into ``5_1_grt.odb``. The route stage then holds
+the trunk nets as the ECO holds nets (``flow/route_trunk.tcl``, PRE hook): special nets whose shapes are
+copies of their wires, without guides, which the router treats as fixed, while it routes every other net.
+Its POST hook (``flow/route_trunk_release.tcl``) sorts the markers left and gives the trunk nets back their
+wires and guides. The held route stops after eight iterations, since the held copies carry markers that no
+iteration clears.
 
 Trials
 ------
 
 All ran on release 1.0's global route (``base/5_1_grt.odb`` of run release, MD5-equal to closure_c's), seven
-threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router arguments
-(``-droute_end_iter 64``) and the guide cut of 0aa36a0:
+threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router arguments and the guide cut of
+0aa36a0:
 
 .. code-block:: text
 
@@ -88,15 +91,25 @@ threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router 
        first route (trunk only):  0th iteration 646 violations, 1st 5, 2nd 0; 5 min with its pin access
        trunk report after it:     0 off rule, 0 pin-access wires, 9911 vias, 0 closer than twice the spacing
        full route, same session:  10% of the 0th iteration after 18 min, 0 violations so far; stopped
-   T8  T7's first route as the committed stage step (own session), then the route stage's hook and detailed
-       route in a new session
-       FIGURES
+   T8  T7's first route as a session of its own (then committed as the global-route stage's last step:
+       646, 5, 0 violations, "every trunk net has a wire"); then the route stage's hook (the guide cut) and
+       detailed route in a new session
+       full route:                26907 ... 4447, 125, 0 violations, 22 min 34 s
+       trunk report after it:     560 off rule, 236 pin-access wires, 13 closer than twice the spacing
+   T9  T8's global-route database through the committed route stage of 586e311 (trunk held)
+       full route:                30550, 5242, 4520, 468, 339, 339 ... violations, every one of the 339 a
+                                  Metal Spacing marker on a single held trunk net
+       POST hook:                 stopped, "invalid command name fpr::report_markers" (the procedure was
+                                  in flow/eco.tcl); no database written
+   T10 FIGURES
 
-T6 shows that a full route after the trunk-only one keeps the trunk (196 before, 198 after), and T7 that the
-trunk alone on Metal4 and Metal5 meets the rule. T7's full route, in the same session as the first, ran at
-about a tenth of T6's pace; we take it that the router kept the first call's layer range (its design is read
-once a session), which was not confirmed from its source. It was stopped, and the first route moved into a
-session of its own.
+T6 shows that a full route after the trunk-only one, in the same session, keeps the trunk (196 before, 198
+after), and T7 that the trunk alone on Metal4 and Metal5 meets the rule. T7's full route, in the same session
+as the first, ran at about a tenth of T6's pace; we take it that the router kept the first call's layer range
+(its design is read once a session), which was not confirmed from its source. In a new session (T8) the
+router reads the trunk's existing double-width wires at the default width and rips and reroutes them, as
+the ECO had found (``flow/eco_routes.tcl``, held routes), which left 560 segments off rule. So the route
+stage holds them (T9); the procedure that sorts the markers was moved into ``flow/eco_routes.tcl`` (a799c23).
 
 Double spacing
 --------------
