@@ -299,4 +299,8 @@ integration:
 * Setup has 0.013 ns to spare at func slow aged inside the block, and hold
   0.027 ns at the fast corner, so the margins are thin. The paths lie inside
   the block, so the models' port arcs do not show them.
-* The clock trunk rule has 850 segments off rule in the trunk report.
+* The clock trunk rule has 850 segments off rule in the trunk report of these
+  views, all on Metal2 and Metal3; the report's spacing measure (added after
+  these views) finds none closer than twice the spacing on the same database. The flow
+  after release 1.0 routes the trunk first on Metal4 and Metal5 (run
+  trunk_first), but no view comes from it yet.

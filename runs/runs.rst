@@ -59,6 +59,9 @@ release, base            GDS              b4e462d    +0.01       0.00       n/a 
 release, sign-off        ECO 2, sign-off  b4e462d    +0.013      0.00       +0.027     n/a    0        2,177,488
 trunk_guides, T3b        detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
 trunk_guides, T4         ECO 2, sign-off  b4e462d    +0.013      0.00       +0.032     n/a    0        n/a
+trunk_first, T6          detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
+trunk_first, T8          detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
+trunk_first, T10         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1017) n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -81,4 +84,7 @@ ran ``make signoff`` from a clean clone of 313802a, with the slow-driver step in
 databases equal closure_c's (MD5), and its sign-off verdict was SIGNOFF PASS. trunk_guides T3b routed
 closure_c's global route again with the trunk guides cut to the pins and gave 235 trunk segments off rule
 against 850; T4 took the route stage's database with the cut (242) through both ECO rounds and sign-off by
-hand.
+hand. trunk_first T6, T8 and T10 routed release 1.0's global route again with the trunk nets routed first
+(198, 560 and 0 trunk segments off layer or width; T10 18 off the double spacing); T10's DRC column gives the
+markers left outside the held trunk nets, and in brackets those on the held nets alone, which the router
+flags against their own copies.

@@ -101,7 +101,16 @@ threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router 
                                   Metal Spacing marker on a single held trunk net
        POST hook:                 stopped, "invalid command name fpr::report_markers" (the procedure was
                                   in flow/eco.tcl); no database written
-   T10 FIGURES
+   T10 the make flow of a799c23 in a scratch clone, with release 1.0's build copied in so that the stages
+       through the clock tree were reused by their hashes (not a clean checkout), cores 8 to 14
+       trunk-first step:          646, 5, 0 violations; every trunk net has a wire
+       route stage:               30550 ... 339 violations, all on held nets; antenna loop: 29 violations,
+                                  42 diodes, then 2 and 2 diodes; "1017 on held nets alone, 0 others";
+                                  55 min 23 s; after the release, 2 antenna violations on trunk nets
+                                  (clk_tap_a_west 399, clk_trunk_a 284, against 200)
+       trunk report, 5_route.odb: 0 pin-access wires, 9911 vias, 18 off rule, all 18 closer than twice the
+                                  spacing (0.375 to 0.416 um from signal wires), 0 off layer or width
+   T11 FIGURES
 
 T6 shows that a full route after the trunk-only one, in the same session, keeps the trunk (196 before, 198
 after), and T7 that the trunk alone on Metal4 and Metal5 meets the rule. T7's full route, in the same session
@@ -110,6 +119,43 @@ as the first, ran at about a tenth of T6's pace; we take it that the router kept
 router reads the trunk's existing double-width wires at the default width and rips and reroutes them, as
 the ECO had found (``flow/eco_routes.tcl``, held routes), which left 560 segments off rule. So the route
 stage holds them (T9); the procedure that sorts the markers was moved into ``flow/eco_routes.tcl`` (a799c23).
+T10 then met the layer and width rule on the whole trunk, with two faults left that the held route itself
+causes: the signal nets keep only the layer's spacing from a held copy, and the stage's antenna repair does not
+see held nets. 88bfbc3 repairs the trunk's antennas in the trunk-first session, and grows the held copies on
+Metal4 and Metal5 by the layer's spacing, in the route stage and in the ECO, so that the router keeps the
+double spacing from the real wire (T11).
+
+``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
+rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
+``clknet_5_3__leaf``'s driver to its Metal4 branch; no Metal3 is left on either net.
+
+Wire use
+--------
+
+``scripts/flow/wire_usage.py`` on the routed bases (``base/5_route.odb``), in um:
+
+=========== ============= ============= ============= =============
+layer       release 1.0   release 1.0   T10           T10
+            all nets      trunk         all nets      trunk
+=========== ============= ============= ============= =============
+Metal2      1,277,672     1,076         1,279,707     0
+Metal3      1,766,640     2,543         1,763,958     0
+Metal4      1,167,288     46,913        1,160,558     48,469
+Metal5      1,119,242     56,969        1,118,349     59,102
+total       5,330,843     107,501       5,322,572     107,571
+vias        707,049       9,403         705,146       9,911
+=========== ============= ============= ============= =============
+
+The trunk moves its 3.6 mm below Metal4 onto Metal4 and Metal5 and gains 508 vias (the stacks over the pins);
+the design's total wire length changes by -0.16%.
+
+Release run attempts
+--------------------
+
+A clean ``make signoff`` (fresh clone, empty build folder, cores 0 to 7) was started four times in this pass
+and stopped each time once a trial showed that the commit's route would not serve: at dcc669b (placement; the
+layer range of T7), 7be4ded (clock tree; T8), 586e311 (placement; T9) and a799c23 (in the route stage, whose
+result T10 had shown). None finished its route stage, so no figure of this record comes from a clean run.
 
 Double spacing
 --------------
