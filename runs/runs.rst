@@ -62,6 +62,7 @@ trunk_guides, T4         ECO 2, sign-off  b4e462d    +0.013      0.00       +0.0
 trunk_first, T6          detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
 trunk_first, T8          detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
 trunk_first, T10         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1017) n/a
+trunk_first, T11         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1020) n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -85,6 +86,7 @@ databases equal closure_c's (MD5), and its sign-off verdict was SIGNOFF PASS. tr
 closure_c's global route again with the trunk guides cut to the pins and gave 235 trunk segments off rule
 against 850; T4 took the route stage's database with the cut (242) through both ECO rounds and sign-off by
 hand. trunk_first T6, T8 and T10 routed release 1.0's global route again with the trunk nets routed first
-(198, 560 and 0 trunk segments off layer or width; T10 18 off the double spacing); T10's DRC column gives the
+(198, 560 and 0 trunk segments off layer or width; T10 18 off the double spacing), and T11 did so with
+88bfbc3's route (0 off layer or width, the same 18 off the spacing); the T10 and T11 DRC columns give the
 markers left outside the held trunk nets, and in brackets those on the held nets alone, which the router
 flags against their own copies.

@@ -110,7 +110,17 @@ threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router 
                                   (clk_tap_a_west 399, clk_trunk_a 284, against 200)
        trunk report, 5_route.odb: 0 pin-access wires, 9911 vias, 18 off rule, all 18 closer than twice the
                                   spacing (0.375 to 0.416 um from signal wires), 0 off layer or width
-   T11 FIGURES
+       first ECO round:           worst slack max -0.25 before, +0.029 at the ECO's own estimate after; the
+                                  ECO's antenna repair freed the two trunk nets, and its trunk report read 24
+                                  off rule (the 18 above and 6 on those nets, 7 pin-access wires); the second
+                                  round and sign-off had not ended when the trial was stopped
+   T11 88bfbc3's route: the trunk-first step with its antenna repair, then the route stage with held copies
+       grown by 0.21 um, run by hand as ORFS runs the stage (antenna loop included), cores 0 to 7
+       trunk-first step:          646, 5, 0 violations; 2 antenna repair rounds (2 diodes, then 1), 0 left
+       route stage:               30534 ... markers "1020 on held nets alone, 0 others"; antenna loop 29
+                                  violations, 42 diodes, then 2 and 2 diodes, 0 left after the release
+       trunk report:              0 pin-access wires, 9920 vias, 18 off rule, all 18 closer than twice the
+                                  spacing (0.375 to 0.416 um), the same segments and nets as T10's
 
 T6 shows that a full route after the trunk-only one, in the same session, keeps the trunk (196 before, 198
 after), and T7 that the trunk alone on Metal4 and Metal5 meets the rule. T7's full route, in the same session
@@ -123,7 +133,11 @@ T10 then met the layer and width rule on the whole trunk, with two faults left t
 causes: the signal nets keep only the layer's spacing from a held copy, and the stage's antenna repair does not
 see held nets. 88bfbc3 repairs the trunk's antennas in the trunk-first session, and grows the held copies on
 Metal4 and Metal5 by the layer's spacing, in the route stage and in the ECO, so that the router keeps the
-double spacing from the real wire (T11).
+double spacing from the real wire (T11). T11 cleared the antenna misses, but left the same 18 spacing segments
+as T10: growing the copies changed nothing there. Their geometry was not read; six are at 0.375 um and
+twelve at 0.413 to 0.416 um, which suggests corners and via pads that the router's spacing check does not
+measure the way the trunk report does (the Euclidean gap between rectangles). They are the open part of the
+rule.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
@@ -172,5 +186,8 @@ counts that segment off rule (851 against 850).
 Not checked
 -----------
 
-* The trials routed the signal nets again with no marker left, but their wire length and timing were not
-  compared with the base's; the release run's record does that for the committed flow.
+* No trial with the final route (T11) has run the ECO rounds or sign-off; T10's first ECO round is the only
+  timing figure, at the ECO's own estimate.
+* The 18 spacing segments were not read shape by shape.
+* The route stage's antenna loop reroutes new diodes with ``-no_pin_access``; it connected them in T10 and
+  T11 (no open net, 0 antenna violations), but pin access is not recomputed for them.
