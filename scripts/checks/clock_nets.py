@@ -37,11 +37,48 @@ def trunk_nets(block, roots):
     return trunks, leaves
 
 
-def wire_shapes(wire):
+def wire_pieces(wire):
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
     piece = odb.dbWirePathShape()
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
-            yield piece.shape
+            yield piece
+
+
+def wire_shapes(wire):
+    for piece in wire_pieces(wire):
+        yield piece.shape
+
+
+# Every box of a routed wire, as (layer name, rectangle, is a cut): wire segments, and each layer of each via
+# placed at its point.
+def wire_boxes(wire):
+    for piece in wire_pieces(wire):
+        shape = piece.shape
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            yield from via_boxes(via, piece.point.x(), piece.point.y())
+        else:
+            yield shape.getTechLayer().getName(), shape.getBox(), False
+
+
+# Every box of a net's special wires (the supply grid), in the same form.
+def special_boxes(net):
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                x, y = sbox.getViaXY()
+                yield from via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y)
+            else:
+                yield (sbox.getTechLayer().getName(), odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()),
+                       False)
+
+
+def via_boxes(via, x, y):
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None:
+            yield (layer.getName(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y),
+                   layer.getType() == "CUT")

@@ -7,7 +7,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from clock_nets import trunk_nets, wire_shapes  # noqa: E402
+from clock_nets import special_boxes, trunk_nets, wire_boxes, wire_shapes  # noqa: E402
 from verdict import CannotRun, main  # noqa: E402
 
 RESULTS = "build/flow/results/ihp-sg13g2/gienah_fpr/base"
@@ -77,37 +77,13 @@ def placed(inst, box):
 def index_shapes(block):
     index = ShapeIndex()
     layers = set(TRUNK_LAYERS)
-
-    def via_boxes(via, x, y, owner):
-        for box in via.getBoxes():
-            layer = box.getTechLayer()
-            if layer is not None and layer.getName() in layers:
-                index.add(layer.getName(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y),
-                          owner)
-
     for net in block.getNets():
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if sbox.isVia():
-                    x, y = sbox.getViaXY()
-                    via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y, net.getId())
-                elif sbox.getTechLayer().getName() in layers:
-                    index.add(sbox.getTechLayer().getName(),
-                              odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), net.getId())
-        wire = net.getWire()
-        if wire is None:
-            continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        piece = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(piece):
-                shape = piece.shape
-                if shape.isVia():
-                    via_boxes(shape.getTechVia() or shape.getVia(), piece.point.x(), piece.point.y(), net.getId())
-                elif shape.getTechLayer().getName() in layers:
-                    index.add(shape.getTechLayer().getName(), shape.getBox(), net.getId())
+        boxes = list(special_boxes(net))
+        if net.getWire() is not None:
+            boxes += wire_boxes(net.getWire())
+        for layer, rect, _ in boxes:
+            if layer in layers:
+                index.add(layer, rect, net.getId())
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isBlock():

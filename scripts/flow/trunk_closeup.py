@@ -10,8 +10,12 @@ import argparse
 import struct
 import sys
 import zlib
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from clock_nets import special_boxes, wire_boxes  # noqa: E402
 
 COLOURS = {"Metal1": (150, 150, 170), "Metal2": (40, 170, 60), "Metal3": (240, 140, 20),
            "Metal4": (30, 90, 230), "Metal5": (200, 40, 190)}
@@ -36,55 +40,21 @@ def overlaps(rect, window):
     return rect[0] < window[2] and window[0] < rect[2] and rect[1] < window[3] and window[1] < rect[3]
 
 
+def in_window(boxes, window):
+    return [(layer, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), cut) for layer, rect, cut in boxes
+            if overlaps((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), window)]
+
+
 def net_shapes(net, window):
-    """(layer, rect, is_via) of a net's routed wires and via pads in the window."""
-    shapes = []
-    wire = net.getWire()
-    if wire is None:
-        return shapes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = piece.point.x(), piece.point.y()
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is None:
-                        continue
-                    rect = (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-                    if overlaps(rect, window):
-                        shapes.append((layer.getName(), rect, layer.getType() == "CUT"))
-            else:
-                rect = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                if overlaps(rect, window):
-                    shapes.append((shape.getTechLayer().getName(), rect, False))
-    return shapes
+    """(layer, rect, is a cut) of a net's routed wires and vias in the window."""
+    return in_window(wire_boxes(net.getWire()), window) if net.getWire() is not None else []
 
 
 def supply_shapes(window):
     shapes = []
     for net in block.getNets():
-        if net.getSigType() not in ("POWER", "GROUND"):
-            continue
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if sbox.isVia():
-                    via = sbox.getTechVia() or sbox.getBlockVia()
-                    x, y = sbox.getViaXY()
-                    for box in via.getBoxes():
-                        layer = box.getTechLayer()
-                        rect = (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-                        if layer is not None and overlaps(rect, window):
-                            shapes.append((layer.getName(), rect, layer.getType() == "CUT"))
-                else:
-                    rect = (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
-                    if overlaps(rect, window):
-                        shapes.append((sbox.getTechLayer().getName(), rect, False))
+        if net.getSigType() in ("POWER", "GROUND"):
+            shapes += in_window(special_boxes(net), window)
     return shapes
 
 

@@ -13,7 +13,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
-from clock_nets import trunk_nets, wire_shapes  # noqa: E402
+from clock_nets import special_boxes, trunk_nets, wire_boxes, wire_shapes  # noqa: E402
 
 ROOTS = ("clk", "apb_pclk")
 PIN_ACCESS_UM = 2.0
@@ -42,27 +42,16 @@ def add(layer, rect, kind, owner):
 
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if sbox.isVia():
-                    via = sbox.getTechVia() or sbox.getBlockVia()
-                    x, y = sbox.getViaXY()
-                    for box in via.getBoxes():
-                        if box.getTechLayer() is not None:
-                            add(box.getTechLayer().getName(),
-                                odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y), "supply",
-                                net.getId())
-                else:
-                    add(sbox.getTechLayer().getName(), odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()),
-                        "supply", net.getId())
+        for layer, rect, cut in special_boxes(net):
+            if not cut:
+                add(layer, rect, "supply", net.getId())
         continue
-    wire = net.getWire()
-    if wire is None:
+    if net.getWire() is None:
         continue
     kind = "trunk" if net.getId() in trunk_ids else "signal"
-    for shape in wire_shapes(wire):
-        if not shape.isVia():
-            add(shape.getTechLayer().getName(), shape.getBox(), kind, net.getId())
+    for layer, rect, cut in wire_boxes(net.getWire()):
+        if not cut:
+            add(layer, rect, kind, net.getId())
 
 
 def over(pin, owner):
