@@ -112,8 +112,10 @@ threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router 
                                   spacing (0.375 to 0.416 um from signal wires), 0 off layer or width
        first ECO round:           worst slack max -0.25 before, +0.029 at the ECO's own estimate after; the
                                   ECO's antenna repair freed the two trunk nets, and its trunk report read 24
-                                  off rule (the 18 above and 6 on those nets, 7 pin-access wires); the second
-                                  round and sign-off had not ended when the trial was stopped
+                                  off rule (the 18 above and 6 on those nets, 7 pin-access wires)
+       second ECO round:          worst slack max -0.02 before, +0.06 and hold +0.04 at the ECO's estimate
+                                  after; trunk report 24 off rule as after the first; sign-off had not ended
+                                  when the trial was stopped at the end of the session
    T11 88bfbc3's route: the trunk-first step with its antenna repair, then the route stage with held copies
        grown by 0.21 um, run by hand as ORFS runs the stage (antenna loop included), cores 0 to 7
        trunk-first step:          646, 5, 0 violations; 2 antenna repair rounds (2 diodes, then 1), 0 left
