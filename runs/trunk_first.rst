@@ -114,8 +114,11 @@ threads on cores 8 to 14 (T7 on cores 0 to 6 at first), with the stage's router 
                                   ECO's antenna repair freed the two trunk nets, and its trunk report read 24
                                   off rule (the 18 above and 6 on those nets, 7 pin-access wires)
        second ECO round:          worst slack max -0.02 before, +0.06 and hold +0.04 at the ECO's estimate
-                                  after; trunk report 24 off rule as after the first; sign-off had not ended
-                                  when the trial was stopped at the end of the session
+                                  after; trunk report 24 off rule as after the first
+       sign-off (signoff run):    stopped at the end of the session before DRC and LVS had ended; of the
+                                  checks done, all passed (antenna, parasitics, electrical, IR, power, the
+                                  function checks) but slack: setup at func slow aged -0.000933 ns, 1 of
+                                  21,019 endpoints (g_lane[0] upd_pa_carry_q[11] to u_ram din_q[54])
    T11 88bfbc3's route: the trunk-first step with its antenna repair, then the route stage with held copies
        grown by 0.21 um, run by hand as ORFS runs the stage (antenna loop included), cores 0 to 7
        trunk-first step:          646, 5, 0 violations; 2 antenna repair rounds (2 diodes, then 1), 0 left
