@@ -94,7 +94,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # ECO
 # The ECO repairs to a small margin, since its parasitics are extracted ones. Its setup repair takes every
 # violating endpoint (the routed base of run closure_a missed setup at 99 endpoints).
-export FPR_ECO_SETUP_MARGIN = 0.02
+# The setup margin is 0.05 ns: in trial T10 an endpoint that the first round left at +0.024 ns at sign-off,
+# above a margin of 0.02 and so untouched by the second round, read -0.0009 ns after the second round's edits
+# and routes (g_lane[0] upd_pa_carry_q[11] to u_ram din_q[54], func, slow corner, aged).
+export FPR_ECO_SETUP_MARGIN = 0.05
 export FPR_ECO_HOLD_MARGIN = 0.02
 export FPR_ECO_TNS_PERCENT = 100
 

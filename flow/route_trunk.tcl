@@ -9,14 +9,18 @@ set block [ord::get_db_block]
 # the rule (trial T8 of run trunk_first). So they are held for this route as the ECO holds nets
 # (flow/eco_routes.tcl): special nets whose shapes are copies of their wires, without guides, which the router
 # treats as fixed; flow/route_trunk_release.tcl (the stage's POST hook) gives them back their wires and guides.
-# Pin access is computed beforehand for the whole design, as in the ECO. The router flags the held nets'
-# copies against themselves (199 markers that no iteration can clear, in each ECO round of run release), so the
-# route stops after eight iterations (the route of run release had none left after eight, trial T9 none but those
-# on held nets, 339, after five), and the hook
-# after the route sorts the markers left into those on held nets alone and the rest.
+# The router reads the design once in a session, at its first command, and a pin_access ahead of the hold
+# (as trial T11 ran it) gave it the trunk as ordinary routed nets, without the held copies: the signal nets kept
+# 0.21 um from the trunk as it read it, and 18 segments came out closer than the double spacing. Here the trunk
+# is held first and the router runs with -no_pin_access on the access points that the global-route stage's
+# trunk-first route wrote into the database; the router's own pin access on held nets stops in its writer
+# (a crash in io::Writer::updateDb, seen again in a probe). Every pin of a standard cell on a signal net must
+# have an access point, or the stage stops.
+# The route stops after eight iterations (the route of run release had no marker left after eight), and the
+# hook after the route sorts the markers left into those on held nets alone and the rest.
 # The copies on Metal4 and Metal5 are grown by the layer's spacing (0.21 um on both), so that the signal nets
-# keep the trunk's double spacing.
-pin_access
+# keep the trunk's double spacing; with the copies read by the router, a check of the routed T11 layout with
+# them in place flagged each of the 18 (Metal Spacing between the signal net and the trunk net).
 set ::fpr::trunk_held [fpr::hold_routes {} {} [[[[ord::get_db] getTech] findLayer Metal4] getSpacing]]
 set held_trunks 0
 foreach entry $::fpr::trunk_held {
@@ -33,6 +37,22 @@ foreach net [$block getNets] {
 }
 if {$held_trunks != $trunk_count} {
   utl::error FLW 922 "$held_trunks of $trunk_count trunk nets held; the global-route stage routes them all"
+}
+set missing 0
+set example {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK" && ![llength [$iterm getPrefAccessPoints]]} {
+      incr missing
+      lappend example [$iterm getName]
+    }
+  }
+}
+if {$missing} {
+  utl::error FLW 964 "$missing standard-cell pins on signal nets have no access point: [lrange $example 0 9]"
 }
 set ::env(DETAILED_ROUTE_ARGS) "-no_pin_access [string map {{-droute_end_iter 64} {-droute_end_iter 8}} \
   $::env(DETAILED_ROUTE_ARGS)]"
