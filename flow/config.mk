@@ -90,6 +90,11 @@ export POST_DETAIL_ROUTE_TCL = $(FPR_ROOT)/flow/route_trunk_release.tcl
 # The hook after global routing repairs timing and then antennas, in place of the stock steps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+# The route stage repairs no antennas after detailed routing. Its router runs on the access points stored in the
+# database (flow/route_trunk.tcl), and the stock loop's second route stopped on the new diodes, which have none
+# (trial T12: 42 diodes for 32 violations, then a crash in the router's guide processing). The ECO's first
+# round checks every net after its route and repairs what is left, with pin access computed in its session.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # The ECO repairs to a small margin, since its parasitics are extracted ones. Its setup repair takes every

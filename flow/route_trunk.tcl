@@ -16,6 +16,8 @@ set block [ord::get_db_block]
 # trunk-first route wrote into the database; the router's own pin access on held nets stops in its writer
 # (a crash in io::Writer::updateDb, seen again in a probe). Every pin of a standard cell on a signal net must
 # have an access point, or the stage stops.
+# The stage repairs no antennas after the route (flow/config.mk): new diodes have no access point in the
+# database, and the router's second route stopped on them (trial T12); the ECO's first round repairs them.
 # The route stops after eight iterations (the route of run release had no marker left after eight), and the
 # hook after the route sorts the markers left into those on held nets alone and the rest.
 # The copies on Metal4 and Metal5 are grown by the layer's spacing (0.21 um on both), so that the signal nets
