@@ -63,6 +63,8 @@ trunk_first, T6          detailed route   b4e462d    n/a         n/a        n/a 
 trunk_first, T8          detailed route   b4e462d    n/a         n/a        n/a        n/a    0        n/a
 trunk_first, T10         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1017) n/a
 trunk_first, T11         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1020) n/a
+trunk_first, T12         detailed route   b4e462d    n/a         n/a        n/a        0      0        n/a
+trunk_first, T12b        detailed route   b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -88,5 +90,7 @@ against 850; T4 took the route stage's database with the cut (242) through both 
 hand. trunk_first T6, T8 and T10 routed release 1.0's global route again with the trunk nets routed first
 (198, 560 and 0 trunk segments off layer or width; T10 18 off the double spacing), and T11 did so with
 88bfbc3's route (0 off layer or width, the same 18 off the spacing); the T10 and T11 DRC columns give the
-markers left outside the held trunk nets, and in brackets those on the held nets alone, which the router
-flags against their own copies.
+markers left outside the held trunk nets, and in brackets those on the held nets alone. T12 and T12b ran
+0d20b1f's and 376e928's route stage on T11's global route, with the trunk held before the router reads the
+design: both routes ended with 0 markers; T12 then stopped in the stage's antenna loop, and T12b, without it,
+gave 0 trunk segments off rule.

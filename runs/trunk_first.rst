@@ -139,10 +139,56 @@ causes: the signal nets keep only the layer's spacing from a held copy, and the 
 see held nets. 88bfbc3 repairs the trunk's antennas in the trunk-first session, and grows the held copies on
 Metal4 and Metal5 by the layer's spacing, in the route stage and in the ECO, so that the router keeps the
 double spacing from the real wire (T11). T11 cleared the antenna misses, but left the same 18 spacing segments
-as T10: growing the copies changed nothing there. Their geometry was not read; six are at 0.375 um and
-twelve at 0.413 to 0.416 um, which suggests corners and via pads that the router's spacing check does not
-measure the way the trunk report does (the Euclidean gap between rectangles). They are the open part of the
-rule.
+as T10: growing the copies changed nothing there. The next section reads them and finds the reason.
+
+The 18 spacing segments
+-----------------------
+
+``scripts/flow/trunk_spacing_shapes.py`` on T11's routed database (``5_2_route.odb``) and its trunk report
+gives, for each of the 18, the nearest shape of the signal net named:
+
+.. code-block:: text
+
+   17 of 18  a via pad on the trunk's layer (Via3_XY or Via4_YX, 0.20-0.21 x 0.29 um), 11 of them
+             Via4_YX; 1 a Metal4 wire (u_ref_dist/net12092, 0.384 um, corner to corner)
+    6 of 18  0.375 um straight across (parallel run 0.20-0.21 um) from a wrong-way Metal4 jog of the trunk
+   11 of 18  0.413-0.416 um corner to corner (x 0.175-0.395 um, y 0.12-0.375 um)
+
+A pad 0.375 um from the real wire lies 0.165 um from a copy grown by 0.21 um, which the router would not
+allow. ``scripts/flow/trunk_spacing_probe.tcl`` holds the trunk of that database as the route stage does,
+in a new session whose router reads the design after the hold, and runs the router's own check
+(``drt::check_drc``) on each of the 18 segments grown by 1 um: all 18 are flagged (Metal Spacing between the
+trunk net and the signal net). The route stage's router had therefore never read the grown copies. Its log
+reads the design once (one ``Reading design`` in T11's route), at the stage's ``pin_access``, which came
+before the hold: the router routed every signal net against the trunk as ordinary routed nets, and the
+release then put the real double-width wires back. The 1,020 markers on held nets alone were the router's
+own view of those trunk nets, not the copies.
+
+With the hold first, pin access cannot run: the router's writer crashed on the held nets' pins
+(``io::Writer::updateDb`` from ``pin_access``, a probe on T11's global route), as the ECO had found. The
+access points are in the database already, written by the trunk-first route of the global-route stage
+(336,476 of 338,552 pins; the 2,076 without are macro pins of six of the eight SRAMs, where the router needs
+none), so 0d20b1f holds the trunk first and routes with ``-no_pin_access``, and stops if a standard-cell pin
+on a signal net has no access point (FLW 964):
+
+.. code-block:: text
+
+   T12  0d20b1f's route stage on T11's global route, by hand as ORFS runs it, cores 8 to 14
+        route:          23825, 6163, 5950, 122, 2, 0 violations (iterations 0 to 5), 21 min
+        antenna loop:   32 violations, 42 diodes; the second route stopped (SIGABRT in
+                        io::GuideProcessor::coverPins): the new diodes have no access point
+   T12b 376e928's route stage (no antenna loop after the route), same input and cores
+        route:          23825, 6163, 5950, 122, 2, 0 violations, 18 min; "0 on held nets alone, 0 others",
+                        0 held nets with a wire of the router's own
+        after release:  32 antenna violations (33 pins) on signal nets, left to the ECO's first round
+        trunk report:   457 trunk nets, 4406 segments, 0 pin-access wires, 9920 vias, 0 off rule, 0 closer
+                        than twice the spacing: PASS
+
+376e928 drops the stage's antenna loop (``SKIP_ANTENNA_REPAIR_POST_DRT``): the ECO's first round checks every
+net after its own route and repairs what is left, with pin access computed in its session. The ECO holds
+nets in the same order as T11's route stage (pin access, then the hold), so its router too routes the changed
+nets against held nets as ordinary routed nets; its results were signed off in release 1.0, but the double
+spacing from the trunk rests there on the trunk report alone.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
@@ -193,6 +239,4 @@ Not checked
 
 * No trial with the final route (T11) has run the ECO rounds or sign-off; T10's first ECO round is the only
   timing figure, at the ECO's own estimate.
-* The 18 spacing segments were not read shape by shape.
-* The route stage's antenna loop reroutes new diodes with ``-no_pin_access``; it connected them in T10 and
-  T11 (no open net, 0 antenna violations), but pin access is not recomputed for them.
+* From 376e928 the route stage has no antenna loop; T12b's 32 violations are left to the ECO.
