@@ -169,7 +169,9 @@ With the hold first, pin access cannot run: the router's writer crashed on the h
 access points are in the database already, written by the trunk-first route of the global-route stage
 (336,476 of 338,552 pins; the 2,076 without are macro pins of six of the eight SRAMs, where the router needs
 none), so 0d20b1f holds the trunk first and routes with ``-no_pin_access``, and stops if a standard-cell pin
-on a signal net has no access point (FLW 964):
+on a signal net has no access point (FLW 964; seen failing once on a bad input,
+``scripts/flow/access_point_guard_bad.tcl``: with the access points of ``_199_/A`` cleared in memory on T11's
+global route, the hook stopped with "1 standard-cell pins on signal nets have no access point: _199_/A"):
 
 .. code-block:: text
 
