@@ -306,8 +306,11 @@ this rule.
 The flow routes the trunk nets first and by themselves, at the end of the
 global-route stage, with the signal layers limited to Metal4 and Metal5, so
 that below Metal4 each trunk net has only the via stack over its pins. The
-route stage then holds them as fixed shapes while it routes every other net
-(run trunk_first).
+route stage then holds them as fixed shapes, grown on Metal4 and Metal5 by the
+layer's spacing, while it routes every other net, and its router reads the
+design only after the hold (run trunk_first). After each ECO round, a step of
+its own routes again every signal net that came closer to a trunk wire than
+twice the spacing, with every other net held in the same way.
 
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of

@@ -148,7 +148,7 @@ FPR_ECO_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO_VARIANT)
 FPR_ECO_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
 FPR_ECO2_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO2_VARIANT)
 FPR_ECO2_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO2_VARIANT)
-FPR_ECO_FILES = flow/eco.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl
+FPR_ECO_FILES = flow/eco.tcl flow/eco_trunk_spacing.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl
 
 .PHONY: eco eco2 groute finish
 eco: $(FPR_ECO_STAMPS)/eco.done
@@ -171,6 +171,12 @@ FPR_ECO_OUTPUT=$(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(2)/6_1_fill.odb \
   FPR_REPAIR_ITERATIONS=$(call FPR_SETTING,FPR_REPAIR_ITERATIONS) FILL_CELLS="$(call FPR_SETTING,FILL_CELLS)" \
   taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_eco.log 2>&1 \
   || { tail -20 $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_eco.log; exit 1; }
+FPR_SPACING_ODB=$(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(2)/6_1_fill.odb \
+  FPR_SPACING_REPORTS=$(FPR_WORK)/reports/ihp-sg13g2/gienah_fpr/$(2) FPR_ROOT=$(FPR_ROOT) \
+  taskset -c $(FPR_CPUS) openroad -no_init -threads 8 -exit flow/eco_trunk_spacing.tcl \
+  > $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_trunk_spacing.log 2>&1 \
+  || { tail -20 $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_trunk_spacing.log; exit 1; }
+@grep "^fpr:" $(FPR_WORK)/logs/ihp-sg13g2/gienah_fpr/$(2)/6_0_trunk_spacing.log
 taskset -c $(FPR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FPR_ROOT)/flow/config.mk WORK_HOME=$(FPR_WORK) FLOW_VARIANT=$(2) NUM_CORES=8 do-6_report do-gds
 mkdir -p $(FPR_WORK)/stamps/$(2)

@@ -192,6 +192,46 @@ nets in the same order as T11's route stage (pin access, then the hold), so its 
 nets against held nets as ordinary routed nets; its results were signed off in release 1.0, but the double
 spacing from the trunk rests there on the trunk report alone.
 
+ECO rounds on the held route
+----------------------------
+
+T13 took T12b's routed base through the make flow's finish stage and ECO rounds in the scratch clone of T10,
+updated to 2eb0578, with T11's global route and T12b's route copied in and their stage stamps set by hand
+(not a clean checkout), cores 8 to 14:
+
+.. code-block:: text
+
+   T13  first ECO round on T12b's base
+        repair:          worst slack max -0.42 (sizing) ...; 521 cells and 1334 nets changed
+        antennas:        the repair before the route changed 1341 nets; after the route 5 violations,
+                         6 diodes, 0 left
+        route markers:   807 on held nets alone, 3 others (u_pix_out/net13883 against net20316) after the
+                         changed nets' route, "809 on held nets alone, 0 others" after the antenna route;
+                         108163 held nets came back from the router with a wire of its own
+        trunk report:    5 off rule, all 5 closer than twice the spacing (0.375 to 0.416 um), to three nets
+                         the round created or changed (net21573, net23219, u_pix_out/net26425)
+        second round:    worst slack max +0.06, min +0.04 at the ECO's estimate after repair; stopped
+                         during its route to free the cores for T14
+
+The ECO too computes pin access before it holds nets, so its router routes the changed nets against the held
+ones as ordinary routed nets (the held nets' wires of the router's own, removed on release, show it), and the
+new nets met only the layer's spacing at the same jogs and pads as T11's 18. A round cannot simply hold first:
+new and resized cells need pin access in the same session. The fix is a step of its own after each round
+(``flow/eco_trunk_spacing.tcl``): in a new session it finds every signal net with a wire or via pad on Metal4
+or Metal5 closer to a trunk wire than twice the spacing (the trunk report's measure), destroys those nets'
+wires, holds every other routed net before the router reads the design, and routes them on the access points
+that the round wrote:
+
+.. code-block:: text
+
+   T14  flow/eco_trunk_spacing.tcl on T13's first-round result (eco/6_1_fill.odb), cores 8 to 14
+        fpr: 4407 trunk wires on Metal4 and Metal5; 3 signal nets closer than twice the spacing: net21573
+             net23219 u_pix_out/net26425
+        route:           7, 2, 2, 0 violations; "0 on held nets alone, 0 others"; 0 held nets with a wire of
+                         the router's own; 0 nets left closer than twice the spacing; 0 antenna violations;
+                         about 4 min
+        trunk report:    4408 segments, 1 pin-access wire, 9920 vias, 0 off rule: PASS
+
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
 ``clknet_5_3__leaf``'s driver to its Metal4 branch; no Metal3 is left on either net.
