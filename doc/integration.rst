@@ -301,6 +301,8 @@ integration:
   the block, so the models' port arcs do not show them.
 * The clock trunk rule has 850 segments off rule in the trunk report of these
   views, all on Metal2 and Metal3; the report's spacing measure (added after
-  these views) finds none closer than twice the spacing on the same database. The flow
-  after release 1.0 routes the trunk first on Metal4 and Metal5 (run
-  trunk_first), but no view comes from it yet.
+  these views) finds none closer than twice the spacing on the same database.
+  A clean run of the flow that routes the trunk first on Metal4 and Metal5
+  (run release_1_1_a) brought the trunk to 5 segments off the spacing but
+  failed sign-off on shorts at the trunk's via stacks, so no view comes from
+  it, and these views stay those of release 1.0.

@@ -65,6 +65,11 @@ trunk_first, T10         detailed route   b4e462d    n/a         n/a        n/a 
 trunk_first, T11         detailed route   b4e462d    n/a         n/a        n/a        0      0 (1020) n/a
 trunk_first, T12         detailed route   b4e462d    n/a         n/a        n/a        0      0        n/a
 trunk_first, T12b        detailed route   b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+trunk_first, T13         ECO 1, ECO est.  b4e462d    +0.08       0.00       +0.02      n/a    0 (809)  n/a
+release_1_1_a, base      GDS              b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+release_1_1_a, sign-off  ECO 2, sign-off  b4e462d    +0.020      0.00       +0.026     n/a    137      2,177,517
+trunk_first, T15         ECO 2, ECO est.  b4e462d    +0.08       0.00       +0.02      n/a    n/a      n/a
+trunk_first, T16         detailed route   b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -93,4 +98,11 @@ hand. trunk_first T6, T8 and T10 routed release 1.0's global route again with th
 markers left outside the held trunk nets, and in brackets those on the held nets alone. T12 and T12b ran
 0d20b1f's and 376e928's route stage on T11's global route, with the trunk held before the router reads the
 design: both routes ended with 0 markers; T12 then stopped in the stage's antenna loop, and T12b, without it,
-gave 0 trunk segments off rule.
+gave 0 trunk segments off rule. T13 took T12b's base through both ECO rounds by hand (stopped in the second
+round's route; the row gives its first round at the ECO's own estimate, and in brackets the markers left on
+held nets alone). release_1_1_a ran ``make signoff``
+from a clean clone of 376e928: timing passed, but routing, DRC and LVS failed on the trunk's via stacks (the
+DRC column gives sign-off's 137 routing markers), so it is no release. T15 ran b4e7b61's ECO rounds, with the spacing step, on
+release_1_1_a's base (0 trunk segments off rule after the second round), and T16 the route stage with held
+vias copied as metal rectangles (0 router markers, but 206 in the router's own check over the result, as many
+as on release_1_1_a's base).

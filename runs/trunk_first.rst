@@ -232,6 +232,45 @@ that the round wrote:
                          about 4 min
         trunk report:    4408 segments, 1 pin-access wire, 9920 vias, 0 off rule: PASS
 
+Release attempt and the via stacks
+----------------------------------
+
+The clean ``make signoff`` of 376e928 (run release_1_1_a) gave the T12b route and the T13 first round again
+(5 segments off the spacing after both rounds, 0 off layer or width), passed timing, and failed sign-off on
+shorts and spacing between signal wires and the trunk's via stacks on Metal2 to Metal4 (23 shorts, 113
+spacing markers). The route's router had reported 0 markers. ``drt::check_drc`` over the whole routed base
+of that run, in a new session without any hold (``scripts/flow/router_check.tcl``), finds them: 126
+Metal Spacing on Metal2, 44 on Metal4, 28 Short on Metal3. On T11's routed base, whose router read the trunk as
+ordinary routed nets, the same check finds none of the Metal2 and Metal3 kind (35 Metal Spacing on Metal4, 1
+Min Width on Metal2). The via-stack markers therefore came with the router reading the trunk held. In the one
+marker read shape by shape (a Short on Metal3 at 142.95, 685.76 um between ``g_lane[2].u_lane/net23532`` and
+``clknet_5_8__leaf_g_lane[2].u_lane/lane_clk``), the signal net's Metal3 wire passes over the input pin ``A``
+of the leaf buffer ``clkbuf_leaf_40`` (``sg13g2_buf_16``) that the trunk net drives, 0.235 um from the
+trunk's Via2/Via3 pad; no shape of the trunk net on Metal3 was found under the marker, so what the check
+takes as the short is not known. The first guess, that the router did not see the vias of the held copies,
+was tried and did not hold:
+
+.. code-block:: text
+
+   T15  b4e7b61's ECO rounds (with the spacing step) on release_1_1_a's routed base, by make in T10's
+        scratch clone with the base copied in (not a clean checkout), cores 8 to 14
+        round 1:         as release_1_1_a's (worst slack max -0.26 before, ECO estimate +0.08 after);
+                         spacing step: 3 nets rerouted, 0 markers, 0 left closer than twice the spacing
+        round 2:         -0.01 before, +0.08 / +0.02 after at the ECO's estimate; 24 cells, 65 nets;
+                         spacing step: 0 nets
+        trunk report:    4408 segments, 1 pin-access wire, 9920 vias, 0 off rule: PASS
+        sign-off:        stopped early; the base carries the via-stack shorts above
+   T16  the route stage (376e928's hooks) with each held via copied as rectangles of its metal shapes
+        (grown on Metal4 and Metal5 for a double-width net), on T11's global route, cores 8 to 14
+        route:           23834, 6159, 5882, 131, 2, 0 violations, 21 min 40 s; "0 on held nets alone,
+                         0 others"; 31 antenna violations left
+        trunk report:    4406 segments, 0 pin-access wires, 9920 vias, 0 off rule: PASS
+        drt::check_drc:  129 Metal Spacing on Metal2, 48 on Metal4, 29 Short on Metal3 (206 markers,
+                         against 198 on release_1_1_a's base)
+
+The change was not kept. The route stage of HEAD is therefore that of release_1_1_a, and its via-stack
+markers are the open fault of the held route.
+
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
 ``clknet_5_3__leaf``'s driver to its Metal4 branch; no Metal3 is left on either net.
