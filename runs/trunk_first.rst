@@ -268,8 +268,12 @@ was tried and did not hold:
         drt::check_drc:  129 Metal Spacing on Metal2, 48 on Metal4, 29 Short on Metal3 (206 markers,
                          against 198 on release_1_1_a's base)
 
-The change was not kept. The route stage of HEAD is therefore that of release_1_1_a, and its via-stack
-markers are the open fault of the held route.
+The change was not kept. ``scripts/flow/router_check.tcl`` on T16's routed base in the window 141 to 146 by
+684 to 688 um around the Short read above finds that Short (1 marker) with no net held, and 0 markers with
+the trunk held as the route stage holds it (``FPR_CHECK_HOLD=1``). So the held trunk hides from the router
+whatever its check then calls a short; the held copies keep the wires and vias but are special nets, whose
+pins the router treats otherwise, which is where the next attempt should look. The route stage of HEAD is
+that of release_1_1_a, and its via-stack markers are the open fault of the held route.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of

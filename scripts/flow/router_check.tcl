@@ -1,8 +1,26 @@
 # The detailed router's own design-rule check over a whole routed database, in a session of its own with no
-# net held, and its markers counted by type and layer. Usage:
-#   FPR_CHECK_ODB=DB FPR_CHECK_REPORT=REPORT openroad -no_init -threads N -exit scripts/flow/router_check.tcl
+# net held, and its markers counted by type and layer. With FPR_CHECK_HOLD=1 the trunk nets are first held as
+# the route stage holds them (flow/route_trunk.tcl, copies grown by the Metal4 spacing), and FPR_CHECK_BOX
+# (x1 y1 x2 y2 in database units) limits the check to one window. Usage:
+#   FPR_CHECK_ODB=DB FPR_CHECK_REPORT=REPORT [FPR_CHECK_HOLD=1 FPR_ROOT=REPO] [FPR_CHECK_BOX="..."] \
+#     openroad -no_init -threads N -exit scripts/flow/router_check.tcl
 read_db $::env(FPR_CHECK_ODB)
-drt::check_drc -output_file $::env(FPR_CHECK_REPORT)
+if {[info exists ::env(FPR_CHECK_HOLD)] && $::env(FPR_CHECK_HOLD)} {
+  source $::env(FPR_ROOT)/flow/fpr.tcl
+  source $::env(FPR_ROOT)/flow/eco_routes.tcl
+  set free {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      lappend free [$net getName]
+    }
+  }
+  fpr::hold_routes $free {} [[[[ord::get_db] getTech] findLayer Metal4] getSpacing]
+}
+if {[info exists ::env(FPR_CHECK_BOX)]} {
+  drt::check_drc -box $::env(FPR_CHECK_BOX) -output_file $::env(FPR_CHECK_REPORT)
+} else {
+  drt::check_drc -output_file $::env(FPR_CHECK_REPORT)
+}
 set counts [dict create]
 set type ""
 set source [open $::env(FPR_CHECK_REPORT)]
