@@ -272,7 +272,11 @@ The change was not kept. ``scripts/flow/router_check.tcl`` on T16's routed base 
 684 to 688 um around the Short read above finds that Short (1 marker) with no net held, and 0 markers with
 the trunk held as the route stage holds it (``FPR_CHECK_HOLD=1``). So the held trunk hides from the router
 whatever its check then calls a short; the held copies keep the wires and vias but are special nets, whose
-pins the router treats otherwise, which is where the next attempt should look. The route stage of HEAD is
+pins the router treats otherwise. With no net held but the wire of ``clknet_5_8__leaf_g_lane[2].u_lane/lane_clk``
+removed (``FPR_CHECK_DROP``), the window has 0 markers: the check calls a short between the signal wire and
+that net's wire as the router reads it, although the database has no Metal3 shape of that wire under the
+marker (its nearest, the Via2/Via3 pad, is 0.235 um away). How the router reads the trunk's via stacks is
+where the next attempt should look. The route stage of HEAD is
 that of release_1_1_a, and its via-stack markers are the open fault of the held route.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack

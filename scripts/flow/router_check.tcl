@@ -5,6 +5,16 @@
 #   FPR_CHECK_ODB=DB FPR_CHECK_REPORT=REPORT [FPR_CHECK_HOLD=1 FPR_ROOT=REPO] [FPR_CHECK_BOX="..."] \
 #     openroad -no_init -threads N -exit scripts/flow/router_check.tcl
 read_db $::env(FPR_CHECK_ODB)
+# FPR_CHECK_DROP names nets, separated by commas, whose wires are removed before the check (in memory only).
+if {[info exists ::env(FPR_CHECK_DROP)]} {
+  foreach name [split $::env(FPR_CHECK_DROP) ,] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "router_check: no routed net $name"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {[info exists ::env(FPR_CHECK_HOLD)] && $::env(FPR_CHECK_HOLD)} {
   source $::env(FPR_ROOT)/flow/fpr.tcl
   source $::env(FPR_ROOT)/flow/eco_routes.tcl
