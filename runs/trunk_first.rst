@@ -247,8 +247,9 @@ marker read shape by shape (a Short on Metal3 at 142.95, 685.76 um between ``g_l
 ``clknet_5_8__leaf_g_lane[2].u_lane/lane_clk``), the signal net's Metal3 wire passes over the input pin ``A``
 of the leaf buffer ``clkbuf_leaf_40`` (``sg13g2_buf_16``) that the trunk net drives, 0.235 um from the
 trunk's Via2/Via3 pad; no shape of the trunk net on Metal3 was found under the marker, so what the check
-takes as the short is not known. The first guess, that the router did not see the vias of the held copies,
-was tried and did not hold:
+takes as the short is not known. Sign-off's LVS found 23 shorts in the GDS as well, at other places (not
+read). T15 tried the ECO spacing step on this run's base, and T16 the first guess on the shorts, that the
+router did not see the vias of the held copies, which did not hold:
 
 .. code-block:: text
 
