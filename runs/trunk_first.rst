@@ -327,6 +327,7 @@ counts that segment off rule (851 against 850).
 Not checked
 -----------
 
-* No trial with the final route (T11) has run the ECO rounds or sign-off; T10's first ECO round is the only
-  timing figure, at the ECO's own estimate.
-* From 376e928 the route stage has no antenna loop; T12b's 32 violations are left to the ECO.
+* The ECO spacing step (b4e7b61) has run only in trials (T14, T15), not in a clean ``make signoff``.
+* Of the via-stack markers, one was read shape by shape; the LVS shorts of release_1_1_a were not read.
+* From 376e928 the route stage has no antenna loop; its 32 violations are left to the ECO's first round,
+  which repaired them in release_1_1_a (0 after both rounds).
