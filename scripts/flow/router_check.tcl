@@ -1,3 +1,4 @@
+# Study probe for the route trials (runs trunk_first), not a sign-off check: sign-off's routing check judges the layout.
 # The detailed router's own design-rule check over a whole routed database, in a session of its own with no
 # net held, and its markers counted by type and layer. With FPR_CHECK_HOLD=1 the trunk nets are first held as
 # the route stage holds them (flow/route_trunk.tcl, copies grown by the Metal4 spacing), and FPR_CHECK_BOX
