@@ -276,8 +276,14 @@ whatever its check then calls a short; the held copies keep the wires and vias b
 pins the router treats otherwise. With no net held but the wire of ``clknet_5_8__leaf_g_lane[2].u_lane/lane_clk``
 removed (``FPR_CHECK_DROP``), the window has 0 markers: the check calls a short between the signal wire and
 that net's wire as the router reads it, although the database has no Metal3 shape of that wire under the
-marker (its nearest, the Via2/Via3 pad, is 0.235 um away). How the router reads the trunk's via stacks is
-where the next attempt should look. The route stage of HEAD is
+marker (its nearest, the Via2/Via3 pad, is 0.235 um away). ``scripts/flow/wire_reencode_probe.py`` then
+encoded that net's wire again from the shapes that odb's path iterator gives (the reader that
+``fpr::hold_routes`` and the trunk report use), with nothing left out: the Short is gone and two Min Area
+markers of the trunk net appear in its place; leaving out its Via1, Via2 or Via3 at the stack changes
+nothing more. The stored wire (written by the trunk-first route, with ``POINT_EXT`` extensions on its
+double-width Metal4 and Metal5 paths) therefore carries geometry that the path iterator does not give, and
+the held copies, built from that iterator, leave it out. How that geometry is encoded, and copying it into
+the held copies, is where the next attempt should look. The route stage of HEAD is
 that of release_1_1_a, and its via-stack markers are the open fault of the held route.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
