@@ -278,12 +278,13 @@ removed (``FPR_CHECK_DROP``), the window has 0 markers: the check calls a short 
 that net's wire as the router reads it, although the database has no Metal3 shape of that wire under the
 marker (its nearest, the Via2/Via3 pad, is 0.235 um away). ``scripts/flow/wire_reencode_probe.py`` then
 encoded that net's wire again from the shapes that odb's path iterator gives (the reader that
-``fpr::hold_routes`` and the trunk report use), with nothing left out: the Short is gone and two Min Area
-markers of the trunk net appear in its place; leaving out its Via1, Via2 or Via3 at the stack changes
-nothing more. The stored wire (written by the trunk-first route, with ``POINT_EXT`` extensions on its
-double-width Metal4 and Metal5 paths) therefore carries geometry that the path iterator does not give, and
-the held copies, built from that iterator, leave it out. How that geometry is encoded, and copying it into
-the held copies, is where the next attempt should look. The route stage of HEAD is
+``fpr::hold_routes`` and the trunk report use), as plain paths without the double-width rule (so its Metal4
+wires come back at the default width), with no shape left out: the Short is gone and two Min Area markers of
+the trunk net appear instead; leaving out its Via1, Via2 or Via3 at the stack changes nothing more. The
+Short therefore comes with the stored wire's encoding under the rule (its layer rules and ``POINT_EXT``
+extensions, written by the trunk-first route), not with the shapes that the held copies carry; which part
+of it was not isolated. Sign-off's LVS found shorts in the GDS too, so the geometry that the encoding gives
+is real. That is where the next attempt should look. The route stage of HEAD is
 that of release_1_1_a, and its via-stack markers are the open fault of the held route.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
