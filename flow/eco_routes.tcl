@@ -4,6 +4,66 @@ namespace eval fpr {}
 # Procedures that the ECO uses to route only the nets it changed. The router's own settings stay in
 # flow/detail_route.tcl, which the route stage reads too.
 
+# WIRE PATCHES
+# The detailed router writes its minimum-area patches as RECT items of a wire, relative to the point before
+# them (DEF's RECT in a routing statement). odb's path iterator gives no shape for them, so a copy of a wire
+# made from the iterator's shapes leaves them out: on the route of trial T16, a held trunk net's Metal3 patch
+# of 0.57 by 0.2 um beside its Via2/Via3 stack was missing from its copies, and the router laid a signal wire
+# across it (the via-stack shorts of run release_1_1_a). This procedure reads them from the wire's raw data
+# and places them as the decoder walks the wire; a patch that follows no point, or a count that differs
+# between the two, stops the flow.
+# A wire's patches, as {layer x1 y1 x2 y2} in database units.
+proc fpr::wire_patches {wire} {
+  set deltas {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend deltas [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  set patches {}
+  if {![llength $deltas]} {
+    return $patches
+  }
+  if {![info exists ::fpr::patch_decoder]} {
+    set ::fpr::patch_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::fpr::patch_decoder
+  $decoder begin $wire
+  set point {}
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$last != $odb::dbWireDecoder_POINT && $last != $odb::dbWireDecoder_POINT_EXT} {
+        utl::error FLW 968 "[[$wire getNet] getName]: a patch that follows no point of its path"
+      }
+      set index [llength $patches]
+      if {$index >= [llength $deltas]} {
+        utl::error FLW 969 "[[$wire getNet] getName]: more patches decoded than the wire's data holds"
+      }
+      lassign [lindex $deltas $index] dx1 dy1 dx2 dy2
+      lassign $point x y
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+        [expr {$y + $dy2}]]
+    }
+    set last $op
+  }
+  if {[llength $patches] != [llength $deltas]} {
+    utl::error FLW 969 "[[$wire getNet] getName]: [llength $patches] patches decoded, [llength $deltas] in the wire's data"
+  }
+  return $patches
+}
+
 # HELD ROUTES
 # The detailed router reads an existing wire at the layer's default width, so a clock net routed under the
 # double-width rule comes back narrow and is ripped and rerouted, and the router then rips its neighbours too.
@@ -18,6 +78,7 @@ namespace eval fpr {}
 # A double-width net's copies on Metal4 and Metal5 are drawn wider by the layer's spacing on every side
 # (grow_wide, in database units), so that the router keeps the rule's double spacing from the real wire: held
 # as they were, the route stage's signal nets came within 0.375 um of 18 trunk segments (trial T10).
+# The copies include the wire's minimum-area patches (fpr::wire_patches), which the path iterator leaves out.
 proc fpr::hold_routes {free_names {regions {}} {grow_wide 0}} {
   set block [ord::get_db_block]
   set free [dict create]
@@ -88,6 +149,28 @@ proc fpr::hold_routes {free_names {regions {}} {grow_wide 0}} {
                   set crossing 1
                   break
                 }
+              }
+            }
+          }
+        }
+      }
+    }
+    foreach patch [fpr::wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      set grow [expr {$wide && [$layer getName] in {Metal4 Metal5} ? $grow_wide : 0}]
+      lappend shapes [list wire $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+        [expr {$y2 + $grow}]]
+      if {!$wide && !$crossing && [dict size $bins]} {
+        for {set i [expr {$x1 / $bin}]} {!$crossing && $i <= $x2 / $bin} {incr i} {
+          for {set j [expr {$y1 / $bin}]} {!$crossing && $j <= $y2 / $bin} {incr j} {
+            if {![dict exists $bins $i,$j]} {
+              continue
+            }
+            foreach region [dict get $bins $i,$j] {
+              lassign $region rx1 ry1 rx2 ry2
+              if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+                set crossing 1
+                break
               }
             }
           }
@@ -206,7 +289,7 @@ proc fpr::release_routes {held} {
   puts "fpr: [llength $replaced] held nets came back from the router with a wire of its own, which was removed"
 }
 
-# Each signal net's wire as the sorted list of its shapes (layer or via, and box), to show which wires a step
+# Each signal net's wire as the sorted list of its shapes (layer or via, and box, and its patches), to show which wires a step
 # changed. A wire compares by its geometry and not by its encoding, since a tool may encode the same shapes
 # in another order.
 proc fpr::wire_digests {} {
@@ -236,6 +319,10 @@ proc fpr::wire_digests {} {
           }
           lappend shapes "$kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
         }
+      }
+      foreach patch [fpr::wire_patches $wire] {
+        lassign $patch layer x1 y1 x2 y2
+        lappend shapes "patch [$layer getName] $x1 $y1 $x2 $y2"
       }
     }
     dict set digests [$net getName] [lsort -unique $shapes]

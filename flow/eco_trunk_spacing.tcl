@@ -19,7 +19,7 @@ set reports $::env(FPR_SPACING_REPORTS)
 file mkdir $reports
 set bin 20000
 
-# Trunk wires on Metal4 and Metal5, binned.
+# Trunk wires and their minimum-area patches (fpr::wire_patches) on Metal4 and Metal5, binned.
 set trunk_bins [dict create]
 set reach [dict create]
 foreach name {Metal4 Metal5} {
@@ -38,6 +38,7 @@ set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set item [odb::dbWirePathShape]
 set trunk_segments 0
+set trunk_patches 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
     continue
@@ -60,9 +61,18 @@ foreach net [$block getNets] {
       incr trunk_segments
     }
   }
+  foreach patch [fpr::wire_patches [$net getWire]] {
+    lassign $patch layer x1 y1 x2 y2
+    if {[$layer getName] in {Metal4 Metal5}} {
+      foreach key [fpr::bins_of $x1 $y1 $x2 $y2 0 $bin] {
+        dict lappend trunk_bins [$layer getName],$key [list $x1 $y1 $x2 $y2]
+      }
+      incr trunk_patches
+    }
+  }
 }
 
-# Signal nets with a wire or via pad on Metal4 or Metal5 too close to a trunk wire.
+# Signal nets with a wire, via pad or patch on Metal4 or Metal5 too close to a trunk wire or patch.
 proc fpr::too_close {layer x1 y1 x2 y2} {
   upvar 1 trunk_bins trunk_bins reach reach bin bin
   set limit [dict get $reach $layer]
@@ -123,6 +133,12 @@ proc fpr::close_nets {} {
         }
       }
     }
+    foreach patch [fpr::wire_patches [$net getWire]] {
+      lassign $patch layer x1 y1 x2 y2
+      if {!$close && [$layer getName] in {Metal4 Metal5} && [fpr::too_close [$layer getName] $x1 $y1 $x2 $y2]} {
+        set close 1
+      }
+    }
     if {$close} {
       lappend found [$net getName]
     }
@@ -130,8 +146,8 @@ proc fpr::close_nets {} {
   return $found
 }
 set close [fpr::close_nets]
-puts "fpr: $trunk_segments trunk wires on Metal4 and Metal5; [llength $close] signal nets closer than twice the\
-  spacing: [lrange $close 0 9]"
+puts "fpr: $trunk_segments trunk wires and $trunk_patches trunk patches on Metal4 and Metal5; [llength $close]\
+  signal nets closer than twice the spacing: [lrange $close 0 9]"
 if {![llength $close]} {
   exit
 }

@@ -52,8 +52,52 @@ def wire_shapes(wire):
         yield piece.shape
 
 
-# Every box of a routed wire, as (layer name, rectangle, is a cut): wire segments, and each layer of each via
-# placed at its point.
+RECT_OPCODE = 14                       # odb's opcode for a RECT item of a wire, in the low five bits
+OPCODE_MASK = 0x1F
+
+
+# A wire's minimum-area patches (the router's RECT items, relative to the point before them), as (layer,
+# rectangle). odb's path iterator gives no shape for them, so they are read from the wire's raw data and placed
+# as the decoder walks the wire; a patch that follows no point, or a count that differs, raises ValueError.
+def wire_patches(wire):
+    deltas = []
+    index = 0
+    while index < wire.length():
+        if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE:
+            deltas.append([wire.getData(index + k) for k in range(4)])
+            index += 4
+        else:
+            index += 1
+    if not deltas:
+        return []
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if last not in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT) or len(patches) >= len(deltas):
+                raise ValueError(f"{wire.getNet().getName()}: a patch that follows no point, or more patches "
+                                 f"than the wire's data holds")
+            x1, y1, x2, y2 = deltas[len(patches)]
+            patches.append((decoder.getLayer(), odb.Rect(point[0] + x1, point[1] + y1, point[0] + x2,
+                                                         point[1] + y2)))
+        last = opcode
+    if len(patches) != len(deltas):
+        raise ValueError(f"{wire.getNet().getName()}: {len(patches)} patches decoded, {len(deltas)} in the data")
+    return patches
+
+
+# Every box of a routed wire, as (layer name, rectangle, is a cut): wire segments, each layer of each via
+# placed at its point, and the wire's patches.
 def wire_boxes(wire):
     for piece in wire_pieces(wire):
         shape = piece.shape
@@ -62,6 +106,8 @@ def wire_boxes(wire):
             yield from via_boxes(via, piece.point.x(), piece.point.y())
         else:
             yield shape.getTechLayer().getName(), shape.getBox(), False
+    for layer, rect in wire_patches(wire):
+        yield layer.getName(), rect, False
 
 
 # Every box of a net's special wires (the supply grid), in the same form.

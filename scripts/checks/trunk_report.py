@@ -7,7 +7,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from clock_nets import special_boxes, trunk_nets, wire_boxes, wire_shapes  # noqa: E402
+from clock_nets import special_boxes, trunk_nets, wire_boxes, wire_patches, wire_shapes  # noqa: E402
 from verdict import CannotRun, main  # noqa: E402
 
 RESULTS = "build/flow/results/ihp-sg13g2/gienah_fpr/base"
@@ -120,11 +120,14 @@ def check():
         raise CannotRun("the clock network has no trunk net; the tree is not built")
 
     # SEGMENTS
-    index = index_shapes(block)
+    try:
+        index = index_shapes(block)
+    except ValueError as error:
+        raise CannotRun(str(error))
     names = {net.getId(): net.getName() for net in block.getNets()}
     lines = []
     failures = []
-    counts = {"segments": 0, "pin access": 0, "vias": 0, "spacing": 0}
+    counts = {"segments": 0, "pin access": 0, "vias": 0, "patches": 0, "spacing": 0}
     for root, net in trunks:
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         rule = net.getNonDefaultRule()
@@ -169,10 +172,34 @@ def check():
             if status.startswith("OFF"):
                 failures.append(f"{net.getName()}: {layer} segment at ({shape.xMin() / dbu:.2f}, "
                                 f"{shape.yMin() / dbu:.2f}) {status[10:]}")
+        # PATCHES
+        # The router's minimum-area patches extend a via's pad on its layer and count with their via; on
+        # Metal4 and Metal5 they keep the double spacing like the wires.
+        try:
+            patches = wire_patches(wire)
+        except ValueError as error:
+            raise CannotRun(str(error))
+        for layer_object, rect in patches:
+            layer = layer_object.getName()
+            counts["patches"] += 1
+            status = "patch"
+            if layer in TRUNK_LAYERS:
+                spacing = 2 * layer_object.getSpacing()
+                nearest = index.nearest_other(layer, rect, net.getId(), spacing)
+                if nearest is not None:
+                    other = names.get(nearest[1], "an obstruction") if nearest[1] is not None else "an obstruction"
+                    counts["spacing"] += 1
+                    status = f"OFF RULE: {nearest[0] / dbu:.3f} um from {other}, needs {spacing / dbu:.2f}"
+                    failures.append(f"{net.getName()}: {layer} patch at ({rect.xMin() / dbu:.2f}, "
+                                    f"{rect.yMin() / dbu:.2f}) {status[10:]}")
+            lines.append(f"  {layer:<7} patch {rect.dx() / dbu:.2f} x {rect.dy() / dbu:.2f} um  "
+                         f"({rect.xMin() / dbu:.2f}, {rect.yMin() / dbu:.2f}) to "
+                         f"({rect.xMax() / dbu:.2f}, {rect.yMax() / dbu:.2f})  {status}")
 
     # REPORT
     summary = (f"{len(trunks)} trunk nets ({sum(1 for root, _ in trunks if root == 'clk')} on clk), {leaves} leaf nets, "
                f"{counts['segments']} wire segments, {counts['pin access']} of them pin access, {counts['vias']} vias, "
+               f"{counts['patches']} patches, "
                f"{len(failures)} off rule, {counts['spacing']} of them closer to another net than twice the "
                f"layer's minimum spacing")
     report = Path(options.report)
@@ -182,7 +209,8 @@ def check():
         f"layout {options.odb}",
         f"rule: trunk wires on {' or '.join(TRUNK_LAYERS)} at twice the layer's default width and at least twice "
         f"the layer's minimum spacing from any shape of another net; vias, and wires below Metal4 of up to "
-        f"{PIN_ACCESS_UM} um that land on a pin of the net, are pin access",
+        f"{PIN_ACCESS_UM} um that land on a pin of the net, are pin access; the router's minimum-area patches count "
+        f"with their via and keep the double spacing on Metal4 and Metal5",
         summary, "", *lines, ""]))
     print(summary)
     print(f"report: {report}")
