@@ -148,11 +148,57 @@ proc fpr::close_nets {} {
 set close [fpr::close_nets]
 puts "fpr: $trunk_segments trunk wires and $trunk_patches trunk patches on Metal4 and Metal5; [llength $close]\
   signal nets closer than twice the spacing: [lrange $close 0 9]"
+
+# ECO MARKERS
+# The ECO's router stops after six iterations and can leave a marker between the nets it routed (a Metal2
+# short in u_pix_out after the first round of run release_1_1_a, which the second round held as it was and
+# sign-off failed on). The nets of every marker left in the round's last route that are not trunk nets are
+# routed again here with the close nets. Markers between trunk nets alone are the router's flags of the
+# double-width wires against themselves and are left.
+set marked {}
+set ignored {}
+set report_file $reports/eco_route_drc.rpt
+if {![file exists $report_file]} {
+  utl::error FLW 970 "no router report of the ECO round: $report_file"
+}
+set source [open $report_file]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach item [split [string trim $sources] " "] {
+    if {![string match net:* $item]} {
+      continue
+    }
+    set net [$block findNet [string range $item 4 end]]
+    if {$net eq "NULL"} {
+      utl::error FLW 971 "router marker on an unknown net: $item"
+    }
+    if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+      lappend ignored [$net getName]
+    } elseif {[$net getName] ni $marked} {
+      lappend marked [$net getName]
+    }
+  }
+}
+close $source
+puts "fpr: [llength $marked] signal nets on markers left by the ECO's route: [lrange $marked 0 9]"
+if {[llength $ignored]} {
+  puts "fpr: [llength $ignored] signal nets on markers have no wire or guides and stay as routed: $ignored"
+}
+foreach name $marked {
+  if {$name ni $close} {
+    lappend close $name
+  }
+}
 if {![llength $close]} {
   exit
 }
 
-# Route the close nets with every other routed net held, before the router reads the design.
+# Route the close and marked nets with every other routed net held, before the router reads the design.
 foreach name $close {
   set net [$block findNet $name]
   if {![llength [$net getGuides]]} {
