@@ -278,14 +278,53 @@ removed (``FPR_CHECK_DROP``), the window has 0 markers: the check calls a short 
 that net's wire as the router reads it, although the database has no Metal3 shape of that wire under the
 marker (its nearest, the Via2/Via3 pad, is 0.235 um away). ``scripts/flow/wire_reencode_probe.py`` then
 encoded that net's wire again from the shapes that odb's path iterator gives (the reader that
-``fpr::hold_routes`` and the trunk report use), as plain paths without the double-width rule (so its Metal4
-wires come back at the default width), with no shape left out: the Short is gone and two Min Area markers of
-the trunk net appear instead; leaving out its Via1, Via2 or Via3 at the stack changes nothing more. The
-Short therefore comes with the stored wire's encoding under the rule (its layer rules and ``POINT_EXT``
-extensions, written by the trunk-first route), not with the shapes that the held copies carry; which part
-of it was not isolated. Sign-off's LVS found shorts in the GDS too, so the geometry that the encoding gives
-is real. That is where the next attempt should look. The route stage of HEAD is
-that of release_1_1_a, and its via-stack markers are the open fault of the held route.
+``fpr::hold_routes`` and the trunk report used), as plain paths without the double-width rule: the Short was
+gone and two Min Area markers of the trunk net appeared instead.
+
+The minimum-area patches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire's raw data, read item by item with ``dbWireDecoder`` and ``dbWire::getOpcode`` and ``getData``, holds
+11 RECT items besides its paths and vias: the router's minimum-area patches, each relative to the point before
+it (DEF's ``RECT`` in a routing statement). odb's path iterator yields no shape for a RECT item, so every copy
+built from it, the held copies, the re-encoded wire and the trunk report's shapes, left the patches out. One
+of them is the Short: a Metal3 patch from 142.95 to 143.52 um by 685.76 to 685.96 um at the trunk's
+Via2/Via3 stack over ``clkbuf_leaf_40``'s pin, which is exactly the marker's box. The re-encoding probe lost
+it with the other patches (hence the Min Area markers), not through the rule or the extensions. Over the
+whole design the wires hold 178,919 patches, 5,884 of them on trunk nets, most on Metal2 and Metal3 in the
+stacks from the pins and some on Metal4 where a stack climbs from a pin straight to Metal5. Held without them,
+the trunk showed the route's router no shape where its patches are, and the router laid signal wires across
+and beside them: the via-stack shorts and spacing markers of release_1_1_a.
+
+``fpr::wire_patches`` (``flow/eco_routes.tcl``) now reads the patches from the raw data, placing each at the
+point that the decoder reached, and stops the flow if a patch follows no point or if the two counts differ.
+``fpr::hold_routes`` copies them with the wires (grown by the spacing on Metal4 and Metal5 for a double-width
+net), the ECO's wire digests and its spacing step take them, and so does the trunk report
+(``scripts/checks/clock_nets.py``): it lists every trunk patch, counts it with its via, and measures those on
+Metal4 and Metal5 against other nets' shapes, now including their patches. With the trunk held so, the
+router's check in the window above finds the Short (1 marker), where it found none before. Read again with
+the report, release_1_1_a's final layout has 145 trunk problems, 140 of them trunk patches on Metal4 at
+0.28 um from signal wires, and release 1.0's has 851 (one patch), against 5 and 850 before.
+
+.. code-block:: text
+
+   T17  518a16a's route stage (the held copies with their patches) on T11's global route, cores 8 to 14
+        route:           0 violations at the end, 19 min 17 s; "0 on held nets alone, 0 others";
+                         29 antenna violations left
+        trunk report:    4406 segments, 0 pin-access wires, 9920 vias, 5884 patches, 0 off rule: PASS
+        drt::check_drc:  35 Metal Spacing on Metal4, each on one trunk net alone (the router's flags of a
+                         double-width wire against its own shapes, as on T11); none between two nets
+   T18  828312d's ECO spacing step on a copy of release_1_1_a's first-round database and router report,
+        7 threads on cores 8 to 14, about 4 minutes
+        step:            4407 trunk wires and 1204 trunk patches on Metal4 and Metal5; 168 signal nets
+                         closer than twice the spacing, 293 signal nets on the markers of the round's
+                         route; 296 nets rerouted with 107960 held, 0 markers, 0 nets left close
+        trunk report:    4408 segments, 1 pin-access wire, 9920 vias, 5881 patches, 0 off rule: PASS
+        drt::check_drc:  35 Metal Spacing on Metal4, each on one trunk net alone; none between two nets
+
+T18 shows the spacing step, with the copies' patches, clearing the via-stack markers that release_1_1_a's
+route had left, and the ECO's Metal2 short, on that run's own database. The clean runs below do not depend on
+it for the base, since T17's route had none of them.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
@@ -334,7 +373,9 @@ counts that segment off rule (851 against 850).
 Not checked
 -----------
 
-* The ECO spacing step (b4e7b61) has run only in trials (T14, T15), not in a clean ``make signoff``.
-* Of the via-stack markers, one was read shape by shape; the LVS shorts of release_1_1_a were not read.
+* Of the via-stack markers, one was read shape by shape; the LVS shorts of release_1_1_a were not read one
+  by one. That the patches explain all of them rests on T17 and T18, where the router's check finds none.
+* ``fpr::wire_patches`` stops on a patch that follows no point; no wire with such a patch was found, so that
+  stop has not been seen to fire.
 * From 376e928 the route stage has no antenna loop; its 32 violations are left to the ECO's first round,
   which repaired them in release_1_1_a (0 after both rounds).
