@@ -375,7 +375,8 @@ Not checked
 
 * Of the via-stack markers, one was read shape by shape; the LVS shorts of release_1_1_a were not read one
   by one. That the patches explain all of them rests on T17 and T18, where the router's check finds none.
-* ``fpr::wire_patches`` stops on a patch that follows no point; no wire with such a patch was found, so that
-  stop has not been seen to fire.
+* No routed wire has a patch that follows no point. The guard on it was seen to fire on a bad input only
+  (``scripts/flow/patch_guard_bad.tcl`` on T17's base: ``_000_`` encoded again with a patch after its via;
+  FLW 968 in the flow's reader, and "cannot run" and FAIL from the trunk report on the written copy).
 * From 376e928 the route stage has no antenna loop; its 32 violations are left to the ECO's first round,
   which repaired them in release_1_1_a (0 after both rounds).
