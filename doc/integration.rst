@@ -300,9 +300,10 @@ integration:
   0.027 ns at the fast corner, so the margins are thin. The paths lie inside
   the block, so the models' port arcs do not show them.
 * The clock trunk rule has 850 segments off rule in the trunk report of these
-  views, all on Metal2 and Metal3; the report's spacing measure (added after
-  these views) finds none closer than twice the spacing on the same database.
-  A clean run of the flow that routes the trunk first on Metal4 and Metal5
-  (run release_1_1_a) brought the trunk to 5 segments off the spacing but
-  failed sign-off on shorts at the trunk's via stacks, so no view comes from
-  it, and these views stay those of release 1.0.
+  views, all on Metal2 and Metal3. The report now also reads the router's
+  minimum-area patches, and on the same database it finds one trunk patch on
+  Metal4 closer than twice the spacing to a signal wire (851 in all). Clean
+  runs of the flow that routes the trunk first on Metal4 and Metal5
+  (release_1_1_b, release_1_1_c) meet the rule with routing, DRC and LVS
+  clean but miss setup at one endpoint by 0.043 ns, so no view comes from
+  them, and these views stay those of release 1.0.

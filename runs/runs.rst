@@ -70,6 +70,11 @@ release_1_1_a, base      GDS              b4e462d    n/a         n/a        n/a 
 release_1_1_a, sign-off  ECO 2, sign-off  b4e462d    +0.020      0.00       +0.026     n/a    137      2,177,517
 trunk_first, T15         ECO 2, ECO est.  b4e462d    +0.08       0.00       +0.02      n/a    n/a      n/a
 trunk_first, T16         detailed route   b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+trunk_first, T17         detailed route   b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+trunk_first, T18         ECO spacing step b4e462d    n/a         n/a        n/a        n/a    0        n/a
+release_1_1_b, base      GDS              b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+release_1_1_b, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
+release_1_1_c, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -105,4 +110,9 @@ from a clean clone of 376e928: timing passed, but routing, DRC and LVS failed on
 DRC column gives sign-off's 137 routing markers), so it is no release. T15 ran b4e7b61's ECO rounds, with the spacing step, on
 release_1_1_a's base (0 trunk segments off rule after the second round), and T16 the route stage with held
 vias copied as metal rectangles (0 router markers, but 206 in the router's own check over the result, as many
-as on release_1_1_a's base).
+as on release_1_1_a's base). T17 ran 518a16a's route stage, whose held copies carry the router's minimum-area
+patches, on T11's global route (0 markers, and none between two nets in the router's own check), and T18 the
+ECO spacing step of 828312d on release_1_1_a's first-round database (296 nets rerouted, after which the
+router's check finds no marker between two nets). release_1_1_b and release_1_1_c ran ``make signoff`` from
+clean clones of 518a16a and 828312d: routing, DRC, LVS and the trunk rule passed, and both failed setup at one
+endpoint by 0.043 ns; their databases are equal, so their rows are too.
