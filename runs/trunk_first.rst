@@ -323,8 +323,9 @@ the report, release_1_1_a's final layout has 145 trunk problems, 140 of them tru
         drt::check_drc:  35 Metal Spacing on Metal4, each on one trunk net alone; none between two nets
 
 T18 shows the spacing step, with the copies' patches, clearing the via-stack markers that release_1_1_a's
-route had left, and the ECO's Metal2 short, on that run's own database. The clean runs below do not depend on
-it for the base, since T17's route had none of them.
+route had left, and the ECO's Metal2 short, on that run's own database. The clean runs release_1_1_b and
+release_1_1_c (runs/release_1_1_b.rst) did not need it: their routes, like T17's, left none of them, and the
+step rerouted one net after their first ECO round and none after the second.
 
 ``runs/trunk_hops_t10.png`` shows T10's route in the two windows of ``runs/trunk_hops_t4.png``: the via stack
 rises inside the input pin of ``clkbuf_leaf_24`` to the Metal4 wire above it, and inside the output pin of
