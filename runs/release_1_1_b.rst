@@ -64,6 +64,29 @@ sign-off that weak driver then takes 0.742 ns into 49 fF at a slew of 0.656 ns, 
 where the ECO's own estimate after its route read +0.08 ns for the worst path. In release_1_1_a's second
 round the estimate and sign-off differed by 0.06 ns.
 
+A third round (trial T19)
+-------------------------
+
+T19 ran a third ECO round on this run's final database, in a scratch clone at 828312d with the database
+copied in (not a clean checkout), on cores 0 to 7: the round as ``flow/flow.mk`` defines it, reading eco2
+and writing eco3, then a full ``signoff run -D variant=eco3`` on cores 0 to 14 and the own checks on its
+files.
+
+.. code-block:: text
+
+   round 3            worst slack max -0.04 before (sign-off's parasitics); 2 repeaters in 10 nets,
+                      4 cells resized, pins swapped on 6; 6 cells and 28 nets changed;
+                      "340 on held nets alone, 0 others"; spacing step: 0 nets
+   sign-off           slack 60 of 60, routing 6 of 6, lvs 10 of 10, drc 3 of 3 and every other check
+                      passed; setup +0.030 ns at func slow aged, hold +0.028 ns
+                      FAIL record: excepted_endpoints 13476, recorded as 13468 (within 0.02)
+   own checks         own-checks: PASS (trunk report 4407 segments, 5882 patches, 0 off rule)
+
+The record check compares runs/signoff.csv, which release 1.0's run wrote; a ``make signoff
+SIGNOFF_FLAGS=--record`` rewrites it, as in every release run, so that failure is not one of the layout. The
+third round moved the endpoint from -0.043 to +0.030 ns without a new miss, so a third round went into the
+flow (commit after this record). No clean run has used it yet.
+
 Own checks
 ----------
 

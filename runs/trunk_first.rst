@@ -296,6 +296,11 @@ stacks from the pins and some on Metal4 where a stack climbs from a pin straight
 the trunk showed the route's router no shape where its patches are, and the router laid signal wires across
 and beside them: the via-stack shorts and spacing markers of release_1_1_a.
 
+``runs/trunk_patch_t16.png`` and ``runs/trunk_patch_t17.png`` show the window 141.5 to 145 by 684.5 to
+687.5 um on T16's and T17's routes (``scripts/flow/trunk_closeup.py``, which now draws the patches): in T16
+the signal net's Metal3 wire runs into the trunk's patch left of the Via2/Via3 stack, and in T17 it ends
+short of it and turns down earlier.
+
 ``fpr::wire_patches`` (``flow/eco_routes.tcl``) now reads the patches from the raw data, placing each at the
 point that the decoder reached, and stops the flow if a patch follows no point or if the two counts differ.
 ``fpr::hold_routes`` copies them with the wires (grown by the spacing on Metal4 and Metal5 for a double-width
