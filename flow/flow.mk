@@ -139,21 +139,27 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 # which the flow's final report and GDS steps make 6_final.odb and 6_final.gds. The ECO times its input with
 # the parasitics that sign-off extracts from it. A second round runs the same script on the first round's
 # result: the first round times the nets that it creates without wires, and its route took back part of its
-# setup repair (closure_b: +0.016 ns before its route, -0.232 ns at sign-off). Sign-off reads the second
-# round's files.
+# setup repair (closure_b: +0.016 ns before its route, -0.232 ns at sign-off). A third round reads the second
+# round's result, whose edits can push a path near the margin over it (release_1_1_b: +0.041 ns before the
+# second round, -0.043 ns after it; +0.030 ns after a third in trial T19). Sign-off reads the third round's
+# files.
 FPR_ECO_VARIANT ?= eco
 FPR_ECO2_VARIANT ?= eco2
+FPR_ECO3_VARIANT ?= eco3
 FPR_SETTING = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 FPR_ECO_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO_VARIANT)
 FPR_ECO_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO_VARIANT)
 FPR_ECO2_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO2_VARIANT)
 FPR_ECO2_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO2_VARIANT)
+FPR_ECO3_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO3_VARIANT)
+FPR_ECO3_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO3_VARIANT)
 FPR_ECO_FILES = flow/eco.tcl flow/eco_trunk_spacing.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl
 
-.PHONY: eco eco2 groute finish
+.PHONY: eco eco2 eco3 groute finish
 eco: $(FPR_ECO_STAMPS)/eco.done
 eco2: $(FPR_ECO2_STAMPS)/eco.done
-final: eco2
+eco3: $(FPR_ECO3_STAMPS)/eco.done
+final: eco3
 
 # One ECO round: $(1) is the variant whose final database it reads, $(2) its own variant.
 define FPR_ECO_ROUND
@@ -194,6 +200,13 @@ $(FPR_ECO2_STAMPS)/eco.hash: FORCE
 
 $(FPR_ECO2_STAMPS)/eco.done: $(FPR_ECO2_STAMPS)/eco.hash $(FPR_ECO_STAMPS)/eco.done
 	$(call FPR_ECO_ROUND,$(FPR_ECO_VARIANT),$(FPR_ECO2_VARIANT))
+	touch $@
+
+$(FPR_ECO3_STAMPS)/eco.hash: FORCE
+	@$(FPR_HASH) $@ --files $(FPR_ECO_FILES) $(FPR_SDC) --sections ECO ROUTING
+
+$(FPR_ECO3_STAMPS)/eco.done: $(FPR_ECO3_STAMPS)/eco.hash $(FPR_ECO2_STAMPS)/eco.done
+	$(call FPR_ECO_ROUND,$(FPR_ECO2_VARIANT),$(FPR_ECO3_VARIANT))
 	touch $@
 
 include flow/views.mk

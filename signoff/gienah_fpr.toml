@@ -2,10 +2,10 @@ include = "signoff/gienah_fpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final files come from the second ECO round. -D variant=eco judges the first round's result, and
-# -D variant=base the routed database before the ECO.
+# The final files come from the third ECO round. -D variant=eco or eco2 judges an earlier round's result,
+# and -D variant=base the routed database before the ECO.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/gienah_fpr/base/1_2_yosys.v"
