@@ -75,6 +75,7 @@ trunk_first, T18         ECO spacing step b4e462d    n/a         n/a        n/a 
 release_1_1_b, base      GDS              b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
 release_1_1_b, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
 release_1_1_c, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
+release_1_1_b, T19       ECO 3, sign-off  b4e462d    +0.030      0.00       +0.028     n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -115,4 +116,5 @@ patches, on T11's global route (0 markers, and none between two nets in the rout
 ECO spacing step of 828312d on release_1_1_a's first-round database (296 nets rerouted, after which the
 router's check finds no marker between two nets). release_1_1_b and release_1_1_c ran ``make signoff`` from
 clean clones of 518a16a and 828312d: routing, DRC, LVS and the trunk rule passed, and both failed setup at one
-endpoint by 0.043 ns; their databases are equal, so their rows are too.
+endpoint by 0.043 ns; their databases are equal, so their rows are too. T19 ran a third ECO round by hand on
+that database, in a scratch clone at 828312d, and sign-off passed every check on it but the record comparison.
