@@ -64,6 +64,24 @@ proc fpr::wire_patches {wire} {
   return $patches
 }
 
+# Whether a box overlaps one of the regions binned by fpr::hold_routes.
+proc fpr::in_regions {bins bin x1 y1 x2 y2} {
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} {
+        continue
+      }
+      foreach region [dict get $bins $i,$j] {
+        lassign $region rx1 ry1 rx2 ry2
+        if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # HELD ROUTES
 # The detailed router reads an existing wire at the layer's default width, so a clock net routed under the
 # double-width rule comes back narrow and is ripped and rerouted, and the router then rips its neighbours too.
@@ -133,25 +151,9 @@ proc fpr::hold_routes {free_names {regions {}} {grow_wide 0}} {
           lappend shapes [list wire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
             [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
         }
-        if {!$wide && !$crossing && [dict size $bins]} {
-          set x1 [$shape xMin]
-          set y1 [$shape yMin]
-          set x2 [$shape xMax]
-          set y2 [$shape yMax]
-          for {set i [expr {$x1 / $bin}]} {!$crossing && $i <= $x2 / $bin} {incr i} {
-            for {set j [expr {$y1 / $bin}]} {!$crossing && $j <= $y2 / $bin} {incr j} {
-              if {![dict exists $bins $i,$j]} {
-                continue
-              }
-              foreach region [dict get $bins $i,$j] {
-                lassign $region rx1 ry1 rx2 ry2
-                if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
-                  set crossing 1
-                  break
-                }
-              }
-            }
-          }
+        if {!$wide && !$crossing && [dict size $bins] &&
+            [fpr::in_regions $bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set crossing 1
         }
       }
     }
@@ -160,21 +162,8 @@ proc fpr::hold_routes {free_names {regions {}} {grow_wide 0}} {
       set grow [expr {$wide && [$layer getName] in {Metal4 Metal5} ? $grow_wide : 0}]
       lappend shapes [list wire $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
         [expr {$y2 + $grow}]]
-      if {!$wide && !$crossing && [dict size $bins]} {
-        for {set i [expr {$x1 / $bin}]} {!$crossing && $i <= $x2 / $bin} {incr i} {
-          for {set j [expr {$y1 / $bin}]} {!$crossing && $j <= $y2 / $bin} {incr j} {
-            if {![dict exists $bins $i,$j]} {
-              continue
-            }
-            foreach region [dict get $bins $i,$j] {
-              lassign $region rx1 ry1 rx2 ry2
-              if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
-                set crossing 1
-                break
-              }
-            }
-          }
-        }
+      if {!$wide && !$crossing && [dict size $bins] && [fpr::in_regions $bins $bin $x1 $y1 $x2 $y2]} {
+        set crossing 1
       }
     }
     if {$crossing} {
