@@ -301,16 +301,20 @@ A trunk segment below Metal4 counts as pin access when it is at most 2.0 um
 long and lands on a pin of its net. Every other trunk segment must
 be on Metal4 or Metal5 at double width, with no shape of another net on its
 layer closer than twice the layer's minimum spacing. The trunk report applies
-this rule.
+this rule. The router's minimum-area patches at a trunk via count with their
+via, and on Metal4 and Metal5 they keep the same spacing.
 
 The flow routes the trunk nets first and by themselves, at the end of the
 global-route stage, with the signal layers limited to Metal4 and Metal5, so
 that below Metal4 each trunk net has only the via stack over its pins. The
-route stage then holds them as fixed shapes, grown on Metal4 and Metal5 by the
-layer's spacing, while it routes every other net, and its router reads the
+route stage then holds them as fixed shapes, their minimum-area patches
+included, grown on Metal4 and Metal5 by the layer's spacing, while it routes
+every other net, and its router reads the
 design only after the hold (run trunk_first). After each ECO round, a step of
 its own routes again every signal net that came closer to a trunk wire than
-twice the spacing, with every other net held in the same way.
+twice the spacing, or that a marker of the round's route names, with every
+other net held in the same way. Three ECO rounds run, each on the previous
+one's result and sign-off's parasitics of it.
 
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of
