@@ -376,7 +376,8 @@ have changed.
 Sign-off extracts each corner once and scales capacitance by 1.12 at the slow
 corner and 0.88 at the fast one. The flow's wire estimates at placement and
 global routing take the same factors, so that its repairs see the loads that
-sign-off times.
+sign-off times, and so does the ECO's extraction of its result, from which it
+reports its timing after the route.
 
 Sizing
 ------

@@ -236,6 +236,24 @@ proc fpr::trim_hold_delays {hold_margin} {
   puts "fpr: $trimmed hold delay cells on setup misses stepped down the delay ladder by $steps steps"
 }
 
+# Each corner's parasitics from the flow's own extraction. The kit's rules are nominal; sign-off scales
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, and so does this. Read at nominal on both
+# corners, release_1_1_b's second-round result had +0.079 ns of worst setup slack here where sign-off read
+# -0.043 ns; scaled, both read -0.043 ns and hold +0.028 ns. Each adjust_rc scales the extracted values.
+proc fpr::read_flow_parasitics {name} {
+  set kit $::env(FPR_KIT)
+  set reports $::env(FPR_ECO_REPORTS)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $reports/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/${name}_$corner.spef
+  }
+}
+
 # CORNERS
 set kit $::env(FPR_KIT)
 set reports $::env(FPR_ECO_REPORTS)
@@ -266,18 +284,15 @@ foreach inst [$block getInsts] {
 puts "fpr: $renamed instances renamed apart from their nets"
 
 # EXTRACTED PARASITICS
-# Sign-off's own parasitics of each corner where they are given. With the flow's extraction the lane
-# write-back paths read 0.33 ns more slack than sign-off found, and the repair left them alone.
+# Sign-off's own parasitics of each corner where they are given. With the flow's extraction, then read at
+# nominal capacitance on both corners, the lane write-back paths read 0.33 ns more slack than sign-off found,
+# and the repair left them alone.
 set spef_dir [expr {[info exists ::env(FPR_ECO_SPEF_DIR)] ? $::env(FPR_ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne ""} {
   read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
   read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $reports/eco_input.spef
-  read_spef -corner slow $reports/eco_input.spef
-  read_spef -corner fast $reports/eco_input.spef
+  fpr::read_flow_parasitics eco_input
 }
 fpr::report_state "before repair"
 
@@ -491,9 +506,5 @@ check_placement -verbose
 # RESULT
 write_db $::env(FPR_ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(FPR_ECO_OUTPUT)].sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $reports/eco_output.spef
-read_spef -corner slow $reports/eco_output.spef
-read_spef -corner fast $reports/eco_output.spef
+fpr::read_flow_parasitics eco_output
 fpr::report_state "after repair"

@@ -76,6 +76,7 @@ release_1_1_b, base      GDS              b4e462d    n/a         n/a        n/a 
 release_1_1_b, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
 release_1_1_c, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
 release_1_1_b, T19       ECO 3, sign-off  b4e462d    +0.030      0.00       +0.028     n/a    0        n/a
+eco_estimate, T20        ECO 3, ECO est.  b4e462d    +0.03       0.00       +0.03      n/a    n/a      n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -118,3 +119,6 @@ router's check finds no marker between two nets). release_1_1_b and release_1_1_
 clean clones of 518a16a and 828312d: routing, DRC, LVS and the trunk rule passed, and both failed setup at one
 endpoint by 0.043 ns; their databases are equal, so their rows are too. T19 ran a third ECO round by hand on
 that database, in a scratch clone at 828312d, and sign-off passed every check on it but the record comparison.
+eco_estimate T20 ran the same round with the ECO's result extracted at sign-off's capacitance scale (the same
+database as T19; the row gives the ECO's own estimate, which now equals sign-off's), and T21 traced the nets
+that change before the ECO's route in release_1_1_b's second round (no row: it stops before the route).

@@ -1,0 +1,90 @@
+The ECO's own estimate, and the nets that change before its route (T20, T21)
+============================================================================
+
+Two open items of the ECO, read on release_1_1_b's databases (runs/release_1_1_b.rst): why its timing
+estimate after the route read the second round's result 0.12 ns better than sign-off, and why a few nets that
+no repair touched change their wires before the route.
+
+The estimate after the route
+----------------------------
+
+The ECO reads sign-off's parasitics of its input for its repair, and after its route it extracted its result
+with the kit's rules and read that one file at both corners, at nominal capacitance. Sign-off extracts once
+too, but scales capacitance by 1.12 at the slow corner and 0.88 at the fast one (the specification, Routing and ECO;
+the flow's own estimates and the views take the same factors). The two parasitics files of the second round's
+result have the same net values; sign-off's slow file differs in its unit (``*C_UNIT 1.12 PF`` against
+``1 PF``).
+
+A probe read release_1_1_b's final database (``eco2/6_final.odb``) in OpenSTA as the ECO does, once with the
+ECO's file and once with sign-off's slow one:
+
+.. code-block:: text
+
+   parasitics                  worst setup   upd_pa_carry_q[8] -> u_ram/din_q[54]   hold
+   ECO's file, nominal         +0.079 ns     +0.197 ns                              +0.02 ns (ECO log)
+   sign-off's files            -0.043 ns     -0.043 ns                              +0.028 ns
+   ECO's extraction, scaled    -0.043 ns                                            +0.028 ns
+   (1.12 slow, 0.88 fast)
+
+Every capacitance on the failing path reads about 12% higher in sign-off's file (the xor2_1's net 0.044 against
+0.049 pF), and the path's 30 cells add up to 0.29 ns later arrival, less 0.05 ns later capture. So the
+difference is the scale and nothing else. The ECO now extracts its result as the views do, writes a file for
+each corner with the corner's scale (``eco_output_slow.spef``, ``eco_output_fast.spef``) and reads each at
+its corner; the same holds where it extracts its input itself.
+
+*Trial T20* ran the third round with that change in the scratch clone of T19 (828312d, eco2 as input, cores 8
+to 14, 19:55 to 20:32). Its ``6_final.odb`` has T19's MD5 sum, and its GDS equals T19's (``strmcmp``, exit 0;
+the files differ only in their time stamps), since the extraction comes after the database is written. Its
+estimate after the route read what sign-off read on T19's result:
+
+.. code-block:: text
+
+   T19 (nominal)   fpr: ECO timing after repair   worst slack max 0.08   worst slack min 0.02
+   T20 (scaled)    fpr: ECO timing after repair   worst slack max 0.03   worst slack min 0.03
+   T19 sign-off    setup +0.030 ns at func slow aged, hold +0.028 ns at shift fast
+
+The estimate is a report only: no step of the ECO reads it, and the rounds repair on sign-off's parasitics
+of their input. The release run (runs/release_1_1.rst) ran before this change, with the nominal estimate.
+
+The nets that change before the route
+-------------------------------------
+
+The ECO compares every wire with a snapshot just before its route and routes the nets that changed with the
+touched ones (8 to 27 nets a round). *Trial T21* traced them on release_1_1_b's second round (the first
+round's database, sign-off's parasitics of it, cores 8 to 14), with copies of ``flow/eco.tcl`` that
+``scripts/flow/eco_trace.py`` writes: after each step the copy lists the nets whose wires changed since the
+snapshot, and it stops before the antenna repair.
+
+.. code-block:: text
+
+   (T21a, as the ECO runs)
+   trace: after repair_design: 9 changed in all, 9 new         (new repeaters' nets, no wire)
+   trace: after repair_hold: 11 changed in all, 2 new          (new hold buffers' nets)
+   trace: after detailed_placement: 11 changed in all, 0 new
+   trace: after free_wires: 102 changed in all, 91 new         (the touched nets, freed)
+   trace: after end_incremental: 110 changed in all, 8 new     (the eight nets, each left with no wire)
+   fpr: 8 nets outside the touched ones changed their wires before the route: u_ref_dist/_01111_ ...
+
+   (T21b, with -skip_pin_swap on the setup repairs)
+   trace: after end_incremental: 73 changed in all, 0 new
+   fpr: 0 nets outside the touched ones changed their wires before the route:
+
+The trials ran from 21:15 to 21:30, T21a on cores 8 to 11 and T21b on cores 12 to 14, with the generator's
+copies of cbeb65c's ``flow/eco.tcl``; two earlier copies written by hand had given the same lines. Without pin
+swaps the repair touched 73 nets, against 102, since no swap stayed either; T21b is a probe, not a repair
+that the flow would run. The eight nets are those that the ECO itself finds in that round of release_1_1_b. Each loses its whole wire in
+``global_route -end_incremental``, and each ends on an input of a commutative pair of one gate that the round
+left as it found it: A and B of ``_07128_`` and of ``_07200_``, A1 and A2 of ``_07444_``, A and C of
+``_07217_``. Without pin swaps none changes. So they are the nets of pin swaps that repair_timing tried and
+undid: the incremental global router marks the nets of a swapped gate for rerouting, undoing the swap does not
+clear the mark, and at the end of the incremental route it reroutes them and drops their detailed wires. The
+ECO's check before the route finds them and routes them with the touched nets, as it did in every round.
+
+Not checked
+-----------
+
+* T21 traced the second round only; the first round's 27 such nets (all in ``g_lane[3]``'s first ten named)
+  were not traced, and that the mark comes from the undone swap is read from the incremental router's
+  behaviour in these two trials, not from its source.
+* T20 checked the scaled estimate on one round's result; the rounds before it still read the nominal one in
+  every record up to release_1_1.
