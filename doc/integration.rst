@@ -8,10 +8,11 @@ specified in the interface note (Gienah-FPR interface), and the structure and
 budgets in the specification.
 
 Every figure below names the run it came from: the final database of the
-release run (``make signoff`` from a clean checkout of commit 313802a, after
-two ECO rounds), which signed off with SIGNOFF PASS, and the read-back of its
-views (run views_readback). The clock trunk rule, an own check, stays open
-(see Open items).
+release 1.1 run (``make signoff`` from a clean checkout of commit cbeb65c,
+after three ECO rounds), which signed off with SIGNOFF PASS and passed every
+own check, the clock trunk rule among them, and the read-back of its views
+(runs release_1_1, views_readback). Where a figure comes from release 1.0
+(commit 313802a), it says so.
 
 Hand-off views
 --------------
@@ -122,9 +123,9 @@ The specification allows a static drop of 3% per rail. The block's own limit
 is the whole 3%, measured from its TopMetal1 pins to the cells. The
 drops of the chip grid and of the block add, so the chip budget must hold the
 chip grid's drop to the straps plus the block's share. On the workload test
-of the release run the block drew 73.16 mW at the typical corner, and its own
-static drop was 3.42 mV (0.28%) on ``VDD`` and 1.62 mV (0.13%) on ``VSS``,
-which leaves most of its share unused.
+of the release 1.1 run the block drew 73.08 mW at the typical corner, and its
+own static drop was 3.40 mV (0.28%) on ``VDD`` and 1.61 mV (0.13%) on
+``VSS``, which leaves most of its share unused.
 
 Clocks and insertion delay
 --------------------------
@@ -149,19 +150,22 @@ register arrival as their clock tree path arcs.
 
 ============ ================== ================== ================
 corner       mean arrival,      earliest register  latest register
-             release            (model)            (model)
+             release 1.1        (model)            (model)
 ============ ================== ================== ================
-slow, aged   1.865 ns           1.363 ns           2.007 ns
-slow, fresh  1.806 ns           1.275 ns           1.882 ns
-fast, fresh  0.819 ns           0.570 ns           0.904 ns
+slow, aged   1.854 ns           1.385 ns           1.997 ns
+slow, fresh  1.795 ns           1.298 ns           1.871 ns
+fast, fresh  0.818 ns           0.586 ns           0.866 ns
 ============ ================== ================== ================
 
-The mean arrivals come from the sign-off report of the release run's final database
-and lie midway between the early and late arrival with the OCV derates. The
-model figures come from the read-back of that run's views and carry no OCV
-derate. The flat read-back of the views measured the same three mean
-arrivals and sign-off's setup slack (+0.013 ns at slow aged). ``apb_pclk`` arrives at 0.913 ns (slow, aged) and 0.401 ns (fast,
-fresh) on the mean.
+The mean arrivals come from the sign-off report of the release 1.1 run's final
+database and lie midway between the early and late arrival with the OCV
+derates. The model figures come from the read-back of that run's views and
+carry no OCV derate. The flat read-back of the views measured the same three
+mean arrivals and sign-off's setup slack (+0.030 ns at slow aged).
+``apb_pclk`` arrives at 0.914 ns (slow, aged) and 0.402 ns (fast, fresh) on
+the mean. Release 1.0's mean ``clk`` arrivals were 1.865, 1.806 and 0.819 ns:
+the trunk on Metal4 and Metal5 moved them by 0.011 ns or less, with the same
+clock tree.
 
 Port budgets
 ------------
@@ -246,7 +250,8 @@ Test
 ``test_mode`` is static, 0 in function and 1 for scan test. Scan shift runs
 at 40 ns on both clock ports with ``test_mode`` and ``scan_en`` high, and the
 clock gates pass the clock while ``scan_en`` is high. The chains were stitched
-by location after placement (release run, whose placement equals closure_b's):
+by location after placement (release 1.1 run, whose placement equals release
+1.0's and closure_b's):
 
 ===== ============ ======
 chain clock        flops
@@ -262,8 +267,8 @@ chain clock        flops
 ===== ============ ======
 
 A full load therefore takes 1,401 shift cycles (56 us at 40 ns). No chain
-mixes clocks, and the scan shift simulation on the final netlist of the release run
-passed through all eight chains.
+mixes clocks, and the scan shift simulation on the final netlist of the release 1.1
+run passed through all eight chains.
 
 Pixel stream and row commands
 -----------------------------
@@ -293,17 +298,13 @@ TIMEOUT setting, and the missing words become fillers.
 Open items
 ----------
 
-The release run's database is signed off (SIGNOFF PASS). These items bear on
-integration:
+The release 1.1 run's database is signed off (SIGNOFF PASS), with every own
+check passing. These items bear on integration:
 
-* Setup has 0.013 ns to spare at func slow aged inside the block, and hold
-  0.027 ns at the fast corner, so the margins are thin. The paths lie inside
+* Setup has 0.030 ns to spare at func slow aged inside the block, and hold
+  0.028 ns at the fast corner, so the margins are thin. The paths lie inside
   the block, so the models' port arcs do not show them.
-* The clock trunk rule has 850 segments off rule in the trunk report of these
-  views, all on Metal2 and Metal3. The report now also reads the router's
-  minimum-area patches, and on the same database it finds one trunk patch on
-  Metal4 closer than twice the spacing to a signal wire (851 in all). Clean
-  runs of the flow that routes the trunk first on Metal4 and Metal5
-  (release_1_1_b, release_1_1_c) meet the rule with routing, DRC and LVS
-  clean but miss setup at one endpoint by 0.043 ns, so no view comes from
-  them, and these views stay those of release 1.0.
+* The clock trunk report among the views (``gienah_fpr_trunk.rpt``) lists
+  457 trunk nets, 4,407 segments and 5,882 minimum-area patches, with 0 off
+  the rule in layer, width or spacing. Release 1.0's views had 850 segments
+  on Metal2 and Metal3 off the rule; they are replaced by these.

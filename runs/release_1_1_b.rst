@@ -139,3 +139,5 @@ Not checked
 * No views, no ``--release`` run and no picture were made from this run, since it did not sign off.
 * Why the ECO's estimate read the second round's result 0.12 ns better than sign-off on this path was not
   traced beyond the resize and the longer net.
+
+The first clean run with the third round is release_1_1 (runs/release_1_1.rst), which signed off.

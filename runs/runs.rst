@@ -77,6 +77,8 @@ release_1_1_b, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.0
 release_1_1_c, sign-off  ECO 2, sign-off  b4e462d    -0.043      -0.04      +0.028     n/a    0        2,177,718
 release_1_1_b, T19       ECO 3, sign-off  b4e462d    +0.030      0.00       +0.028     n/a    0        n/a
 eco_estimate, T20        ECO 3, ECO est.  b4e462d    +0.03       0.00       +0.03      n/a    n/a      n/a
+release_1_1, base        GDS              b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
+release_1_1, sign-off    ECO 3, sign-off  b4e462d    +0.030      0.00       +0.028     n/a    0        2,177,784
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -122,3 +124,6 @@ that database, in a scratch clone at 828312d, and sign-off passed every check on
 eco_estimate T20 ran the same round with the ECO's result extracted at sign-off's capacitance scale (the same
 database as T19; the row gives the ECO's own estimate, which now equals sign-off's), and T21 traced the nets
 that change before the ECO's route in release_1_1_b's second round (no row: it stops before the route).
+release_1_1 ran ``make signoff`` from a clean clone of cbeb65c, with the third ECO round: its databases equal
+release_1_1_b's up to the second round and T19's after the third (MD5), its sign-off verdict was SIGNOFF PASS
+with every own check passing, the trunk rule at 0 off rule, and it is release 1.1.

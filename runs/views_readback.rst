@@ -266,3 +266,42 @@ The flat read of func at the slow corner gives sign-off's setup slack on this da
 and shift modes read 0.270, 1.497, 0.482 and 0.900 ns, and the fast fresh hold 0.059 ns. The clock figures
 equal closure_c's, since the ECO rounds hold every clock net. The trunk report was written with its 850
 segments off rule, and, as before, is not read back.
+
+Views of release 1.1's final database
+-------------------------------------
+
+``make views FPR_VIEWS_AFTER=`` and ``make views-check`` ran in the release 1.1 run's clone at cbeb65c on its
+final database (the third ECO round), with ``FPR_CPUS=8-11`` and four threads, while that run's sign-off went
+on on cores 0 to 7 (00:03 to 00:11). ``FPR_VIEWS_AFTER`` was empty so that the target started no flow stage;
+the third round had ended before. The views target wrote every view and passed, and for the first time its
+trunk report passed too (0 off rule). The read-back passed:
+
+.. code-block:: text
+
+   outline 2720.16 x 1372.68 um, class BLOCK
+   pins on south edge, Metal2: 162 / north edge, Metal2: 97 / east edge, Metal3: 69 / west edge, Metal3: 18
+   insertion clk      min 1.385 ns  max 1.997 ns       (slow aged model)
+   insertion clk      min 1.298 ns  max 1.871 ns       (slow fresh model)
+   insertion clk      min 0.586 ns  max 0.866 ns       (fast fresh model)
+   aged to fresh clk insertion 1.068
+   arc from afe_data[0]      setup slack   0.414 ns    (slow aged model)
+   netlist: 110244 instances
+   parasitics: 264 drivers without a load, 0 loaded drivers without parasitics, 0 drivers with partial parasitics
+   mean arrival clk      1.854 ns                      (flat, func, slow SPEF)
+   worst slack max 0.030
+   worst slack min 0.107
+   labels: 348 of 348 LEF pins matched, 348 labels in the GDS
+   PASS read_gds
+   views-check: PASS
+
+The flat read of func at the slow corner gives sign-off's setup slack on this database (+0.030 ns). The fresh
+and shift modes read 0.309, 1.512, 0.506 and 0.922 ns, and the fast fresh hold 0.061 ns. The models' clock
+arcs moved by up to 0.038 ns against release 1.0's (latest slow aged 1.997 against 2.007 ns), with the same
+clock tree and the trunk now on Metal4 and Metal5. The trunk report among the views reads:
+
+.. code-block:: text
+
+   457 trunk nets (440 on clk), 1381 leaf nets, 4407 wire segments, 1 of them pin access, 9920 vias,
+   5882 patches, 0 off rule, 0 of them closer to another net than twice the layer's minimum spacing
+
+It is written, and, as before, not read back by ``make views-check``.
