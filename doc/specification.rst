@@ -313,8 +313,10 @@ every other net, and its router reads the
 design only after the hold (run trunk_first). After each ECO round, a step of
 its own routes again every signal net that came closer to a trunk wire than
 twice the spacing, or that a marker of the round's route names, with every
-other net held in the same way. Three ECO rounds run, each on the previous
-one's result and sign-off's parasitics of it.
+other net held in the same way. Release 1.1 ran three ECO rounds, each on the
+previous one's result and sign-off's parasitics of it; from release 1.2 one
+round runs, on a routed base that the stages before detailed routing repaired
+to margin.
 
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of
@@ -337,6 +339,8 @@ one clock stage up, past the balancing cells. This estimate takes the vias at
 20 ohm a cut, as the LEF and the extraction do, where the platform's estimate
 has 2 ohm. Tree means and leads are reported again after the last global
 route, and the own checks judge them on extracted parasitics.
+From release 1.2 all the flow's estimates take the calibrated values of the
+section Routing and ECO.
 
 Scan
 ----
@@ -378,6 +382,43 @@ corner and 0.88 at the fast one. The flow's wire estimates at placement and
 global routing take the same factors, so that its repairs see the loads that
 sign-off times, and so does the ECO's extraction of its result, from which it
 reports its timing after the route.
+
+From release 1.2 every estimate of the flow (placement, clock tree, global
+route, the ECO's changed nets) reads one file of wire and cut resistance and
+capacitance, generated from sign-off's extraction of a routed base: per layer
+against the global route's lengths for capacitance and against the detailed
+route's lengths for resistance, per micron of Steiner length for the placement
+estimate of signal and clock nets, and the cuts at sign-off's resistance. The
+platform's values had Metal5's capacitance at a third of the extracted value,
+each layer's resistance 1.4 to 5.8 times the extracted one, and the cuts at
+2 ohm. The stages before detailed routing repair setup to 0.15 ns and hold to
+0.10 ns, and slew and capacitance to 10% below their limits; the ECO repairs
+setup to 0.11 ns and hold to 0.06 ns.
+
+Release targets
+---------------
+
+These targets are not sign-off limits; the README's target table gives the
+measured figures. Release 1.2:
+
+* Sign-off on the final database: setup at least +0.10 ns at func slow aged,
+  and hold at least +0.05 ns in every mode at every corner.
+* Correlation: the global-route estimate of the database that detailed
+  routing starts from, and the placement estimate read on the routed base,
+  each give the worst setup slack of func slow aged within 0.10 ns of
+  sign-off on the routed base, and the 200 worst endpoints within 0.10 ns
+  each.
+* Convergence: detailed routing starts from a global-route estimate of at
+  least -0.05 ns at func slow aged, with hold met and no transition misses at
+  the global-route estimate. The routed base before any ECO reads within
+  0.10 ns of the final result at sign-off. One ECO round, of under 100
+  changed cells, ends it.
+* Everything release 1.1 meets stays met: SIGNOFF PASS, the trunk rule at 0
+  off rule in layer, width and spacing, clock skew at most 0.6 ns, insertion
+  at most 2.7 ns, macro leads in 0.3 to 0.6 ns, clock slew at most 0.4 ns at
+  every corner, data slew at most 0.8 ns, IR drop, DRC and LVS clean, routing
+  overflow 0, the die area of the frozen outline, placed utilization inside
+  the floorplan check's 50 to 56%, latency 12 cycles and 1.5 pixels per cycle.
 
 Sizing
 ------

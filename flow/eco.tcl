@@ -263,7 +263,7 @@ read_liberty -corner slow $kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_12
 read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $::env(FPR_ECO_INPUT)
-source $kit/setRC.tcl
+source $::env(FPR_ROOT)/flow/parasitics_rc.tcl
 source $::env(FPR_ROOT)/flow/layers.tcl
 
 # CONSTRAINTS

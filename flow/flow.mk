@@ -72,6 +72,7 @@ ci-place: $(FPR_STAMPS)/place_gp.done
 
 $(FPR_STAMPS)/place.hash: FORCE
 	@$(FPR_HASH) $@ --files flow/place.tcl flow/place_repair.tcl flow/scan.tcl flow/checks.tcl flow/pdn_check.tcl flow/fpr.tcl \
+	  flow/parasitics_rc.tcl \
 	  --sections PLACEMENT
 
 $(FPR_STAMPS)/place_gp.done: $(FPR_STAMPS)/place.hash $(FPR_STAMPS)/floorplan.done
@@ -89,7 +90,8 @@ $(FPR_STAMPS)/place.done: $(FPR_STAMPS)/place_gp.done
 cts: $(FPR_STAMPS)/cts.done
 
 $(FPR_STAMPS)/cts.hash: FORCE
-	@$(FPR_HASH) $@ --files flow/clock.tcl flow/clock_repair.tcl flow/fpr.tcl $(FPR_SDC) --sections "CLOCK TREE"
+	@$(FPR_HASH) $@ --files flow/clock.tcl flow/clock_repair.tcl flow/fpr.tcl flow/parasitics_rc.tcl $(FPR_SDC) \
+	  --sections "CLOCK TREE"
 
 $(FPR_STAMPS)/cts.done: $(FPR_STAMPS)/cts.hash $(FPR_STAMPS)/place.done
 	$(ORFS) do-cts
@@ -101,7 +103,7 @@ groute: $(FPR_STAMPS)/groute.done
 
 $(FPR_STAMPS)/groute.hash: FORCE
 	@$(FPR_HASH) $@ --files flow/layers.tcl flow/route_prepare.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/fpr.tcl \
-	  flow/route_trunk_first.tcl flow/trunk_guides.tcl flow/detail_route.tcl --sections ROUTING
+	  flow/route_trunk_first.tcl flow/trunk_guides.tcl flow/detail_route.tcl flow/parasitics_rc.tcl --sections ROUTING
 
 # The stage ends with the trunk nets routed alone on Metal4 and Metal5 (flow/route_trunk_first.tcl), in a
 # session of its own, written back into 5_1_grt.odb.
@@ -141,8 +143,10 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 # result: the first round times the nets that it creates without wires, and its route took back part of its
 # setup repair (closure_b: +0.016 ns before its route, -0.232 ns at sign-off). A third round reads the second
 # round's result, whose edits can push a path near the margin over it (release_1_1_b: +0.041 ns before the
-# second round, -0.043 ns after it; +0.030 ns after a third in trial T19). Sign-off reads the third round's
-# files.
+# second round, -0.043 ns after it; +0.030 ns after a third in trial T19). Release 1.1 signed off the third
+# round's files. From release 1.2 the stages before detailed routing repair to margin on calibrated
+# estimates, and sign-off reads the first round's files; the second and third rounds stay as targets of their
+# own (make eco2, make eco3) and are not part of make signoff.
 FPR_ECO_VARIANT ?= eco
 FPR_ECO2_VARIANT ?= eco2
 FPR_ECO3_VARIANT ?= eco3
@@ -153,13 +157,14 @@ FPR_ECO2_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO2_VARIANT)
 FPR_ECO2_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO2_VARIANT)
 FPR_ECO3_STAMPS = $(FPR_WORK)/stamps/$(FPR_ECO3_VARIANT)
 FPR_ECO3_RESULTS = $(FPR_WORK)/results/ihp-sg13g2/gienah_fpr/$(FPR_ECO3_VARIANT)
-FPR_ECO_FILES = flow/eco.tcl flow/eco_trunk_spacing.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl
+FPR_ECO_FILES = flow/eco.tcl flow/eco_trunk_spacing.tcl flow/eco_routes.tcl flow/clock_balance.tcl flow/fpr.tcl flow/detail_route.tcl flow/layers.tcl \
+                flow/parasitics_rc.tcl
 
 .PHONY: eco eco2 eco3 groute finish
 eco: $(FPR_ECO_STAMPS)/eco.done
 eco2: $(FPR_ECO2_STAMPS)/eco.done
 eco3: $(FPR_ECO3_STAMPS)/eco.done
-final: eco3
+final: eco
 
 # One ECO round: $(1) is the variant whose final database it reads, $(2) its own variant.
 define FPR_ECO_ROUND

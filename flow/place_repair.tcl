@@ -1,5 +1,8 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
 source $::env(FPR_ROOT)/flow/checks.tcl
+# The stock detailed placement step sources the platform's setRC.tcl after it loads the design; the flow's
+# calibrated estimates replace it here, as LAYER_PARASITICS_FILE does in every other stage.
+source $::env(LAYER_PARASITICS_FILE)
 
 # SETUP REPAIR
 # The flow's SDC is the aged functional mode, and setup binds at the slow corner, so this repair works on the

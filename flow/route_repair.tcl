@@ -1,13 +1,9 @@
 source $::env(FPR_ROOT)/flow/fpr.tcl
 source $::env(FPR_ROOT)/flow/clock_balance.tcl
 
-# VIA RESISTANCE
-# The kit's LEF and sign-off's extraction give Via1 to Via4 20 ohm a cut, and the platform's estimate 2 ohm.
-# Clock nets jog between Metal4 and Metal5, so their estimated resistance came out 2.5 times below the
-# extracted one.
-foreach via {Via1 Via2 Via3 Via4} {
-  set_layer_rc -via $via -resistance 20.0e-3
-}
+# ESTIMATES
+# The layer and cut values come from flow/parasitics_rc.tcl (LAYER_PARASITICS_FILE), calibrated on sign-off's
+# extraction of a routed base; its cuts are sign-off's 20 ohm, where the platform's estimate had 2 ohm.
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -16,11 +12,16 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-# Setup repair on global-route parasitics is slow and reads about 0.6 ns worse than extraction, so it works
-# on the worst quarter of the violating endpoints only. It sizes gates without new buffers, which would start
-# new strings.
-repair_design
-repair_timing -setup -skip_buffering -repair_tns 25 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+# With the platform's values the global-route estimate read 0.48 ns below sign-off's worst setup slack on
+# release 1.1's routed base (-0.739 against -0.260 ns), since Metal5's capacitance was a third of the
+# extracted one and every layer's resistance 1.4 to 5.8 times too high; this repair then took only the worst
+# quarter of the violating endpoints. With the calibrated values the same database reads -0.321 ns (runs
+# correlation, step 2), so the repair takes every violating endpoint to the flow's margin. It sizes gates
+# without new buffers, which would start new strings. Slew and capacitance are mended with a margin, since the
+# estimate of a single net still spreads around the extraction (the routed base of release 1.1 left 192 nets
+# over the slew limit for the ECO).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -4,7 +4,7 @@ read_db $::env(FPR_TIMING_ODB)
 foreach lib $::env(FPR_TIMING_LIBS) {
   read_liberty $lib
 }
-source $::env(FPR_KIT)/setRC.tcl
+source $::env(FPR_ROOT)/flow/parasitics_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FPR_TIMING_SDC)
 if {[info exists ::env(FPR_TIMING_SPEF)]} {

@@ -4,7 +4,7 @@ read_db $::env(FPR_TIMING_ODB)
 foreach lib $::env(FPR_TIMING_LIBS) {
   read_liberty $lib
 }
-source $::env(FPR_KIT)/setRC.tcl
+source $::env(FPR_ROOT)/flow/parasitics_rc.tcl
 if {[info exists ::env(FPR_TIMING_PROPAGATED)] && $::env(FPR_TIMING_PROPAGATED)} {
   set ::clock_tree_built 1
 }
