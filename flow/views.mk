@@ -43,7 +43,9 @@ views: $(FPR_VIEWS_AFTER)
 
 # READ-BACK
 # The views are read as chip integration reads them: the abstract and each timing model around a wrapper top
-# and in Yosys, the flat netlist with each mode's constraints and parasitics, and the GDS against the abstract.
+# and in Yosys, the flat netlist with each mode's constraints and parasitics, the clock trunk report against the
+# netlist (scripts/flow/read_trunk_report.py: every line parsed, the summary recounted, 0 off rule), and the GDS
+# against the abstract.
 FPR_VIEWS_READ ?= $(FPR_VIEWS)_read
 FPR_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FPR_READ = FPR_READ_VIEWS=$(FPR_VIEWS) FPR_READ_WORK=$(FPR_VIEWS_READ) FPR_KIT=$(FPR_KIT) \
@@ -68,6 +70,9 @@ views-check:
 	    || failed="$$failed netlist_$$1"; \
 	  $(FPR_READ_LINES) $$log || tail -5 $$log; \
 	done; \
+	$(FPR_PYTHON) scripts/flow/read_trunk_report.py --report $(FPR_VIEWS)/gienah_fpr_trunk.rpt \
+	  --netlist $(FPR_VIEWS)/gienah_fpr.v > $(FPR_VIEWS_READ)/trunk.log 2>&1 || failed="$$failed trunk"; \
+	cat $(FPR_VIEWS_READ)/trunk.log; \
 	test -n "$(FPR_KLAYOUT_PYTHON)" || { echo "views-check: no Python with the klayout module"; exit 1; }; \
 	taskset -c $(FPR_CPUS) $(FPR_KLAYOUT_PYTHON) scripts/flow/read_gds.py --gds $(FPR_VIEWS)/gienah_fpr.gds \
 	  --lef $(FPR_VIEWS)/gienah_fpr.lef --map $(FPR_KIT)/sg13g2.map || failed="$$failed gds"; \
