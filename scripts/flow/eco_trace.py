@@ -5,9 +5,15 @@ The copy snapshots the wires as the ECO does and, after each step up to the incr
 the nets whose wires changed since the snapshot (fpr::changed_wires), first the new ones with their lost and
 gained shapes. It then lists, for each net that changed outside the touched ones, the step that changed it,
 its shape counts and its pins, and exits before the antenna repair, so that it writes no database.
---skip-pin-swap adds -skip_pin_swap to the setup repairs. Usage:
+--skip-pin-swap adds -skip_pin_swap to the setup repairs. --routed-source leaves out the ECO's override of
+design_is_routed and its placement source for changed nets, so that repair_timing chooses the parasitics
+source that OpenROAD gives a routed design; the copy then reports the timing after the hold repair, once from
+the repair's own parasitics and once with the changed nets extracted again. Usage:
 
-    scripts/flow/eco_trace.py OUTPUT.tcl [--skip-pin-swap]
+    scripts/flow/eco_trace.py OUTPUT.tcl [--skip-pin-swap] [--routed-source] [--untraced]
+
+--untraced writes the copy without the trace and without its early exit, so that the round runs to its end
+and writes its database and its report after the route.
 
 and run OUTPUT.tcl with openroad in the environment of one ECO round (see FPR_ECO_ROUND in flow/flow.mk).
 The tool stops if an anchor that it edits at is missing from flow/eco.tcl.
@@ -52,6 +58,18 @@ exit
 
 SETUP = "repair_timing -setup -skip_buffering -skip_buffer_removal"
 
+OVERRIDE = """est::set_parasitics_src placement
+rename ::design_is_routed ::fpr::design_is_routed
+proc ::design_is_routed {args} {
+  return 0
+}
+"""
+RESTORE = """rename ::design_is_routed {}
+rename ::fpr::design_is_routed ::design_is_routed
+"""
+RESTORE_REPORT = """fpr::report_state "after repair, the repair's parasitics"
+"""
+
 # Each step of the ECO ahead of its route, as the text that ends it.
 STEPS = [
     ("\nremove_fillers\n", "remove_fillers"),
@@ -77,9 +95,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output")
     parser.add_argument("--skip-pin-swap", action="store_true")
+    parser.add_argument("--routed-source", action="store_true")
+    parser.add_argument("--untraced", action="store_true")
     options = parser.parse_args()
     with open(os.path.join(ROOT, "flow", "eco.tcl")) as source:
         text = source.read()
+    untraced = text
     text = replace_once(text, "# CORNERS\n", TRACE + "# CORNERS\n")
     snapshot = "\nset wires_before [fpr::wire_digests]\n"
     text = replace_once(text, snapshot, snapshot + 'set trace_seen [dict create]\nfpr::trace_step "snapshot"\n')
@@ -93,10 +114,15 @@ def main():
             new = anchor + 'fpr::trace_step "%s"\n' % label
         text = replace_once(text, anchor, new)
     text = replace_once(text, "# ANTENNAS BEFORE THE ROUTE\n", REPORT + "# ANTENNAS BEFORE THE ROUTE\n")
+    if options.untraced:
+        text = untraced
     if options.skip_pin_swap:
         if text.count(SETUP) != 2:
             sys.exit(f"eco_trace: {text.count(SETUP)} setup repairs in flow/eco.tcl, not 2")
         text = text.replace(SETUP, SETUP + " -skip_pin_swap")
+    if options.routed_source:
+        text = replace_once(text, OVERRIDE, "")
+        text = replace_once(text, RESTORE, RESTORE_REPORT)
     with open(options.output, "w") as target:
         target.write(text)
     print(f"eco_trace: wrote {options.output}")
