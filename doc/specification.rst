@@ -377,6 +377,13 @@ nets had been ripped and rerouted, and left open, when the whole design was
 routed again. The ECO fails if the shapes of any wire outside its own nets
 have changed.
 
+For the length of its repair the ECO answers repair_timing's question whether
+the design is routed with no, so that the nets it changes are estimated from
+placement while every other net keeps sign-off's parasitics. Without that,
+OpenROAD (26Q2) estimates each changed net by a wire load model, that is with
+no wire (EST-0027), and reads its own result as met (trial T22 in run
+eco_estimate, on release 1.1's routed base).
+
 Sign-off extracts each corner once and scales capacitance by 1.12 at the slow
 corner and 0.88 at the fast one. The flow's wire estimates at placement and
 global routing take the same factors, so that its repairs see the loads that

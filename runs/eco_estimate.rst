@@ -88,3 +88,37 @@ Not checked
   behaviour in these two trials, not from its source.
 * T20 checked the scaled estimate on one round's result; the rounds before it still read the nominal one in
   every record up to release_1_1.
+
+Without the override (T22)
+--------------------------
+
+The ECO answers repair_timing's question whether the design is routed with no for the length of its repair,
+so that the nets it changes are estimated from placement. *Trial T22* asked whether OpenROAD 26Q2 now serves
+a repair on a routed database without that: two copies of ``flow/eco.tcl`` that ``scripts/flow/eco_trace.py``
+writes, one as the ECO runs (T22a) and one with ``--routed-source`` (T22b), which leaves out the override and
+the placement source, ran on release_1_1's routed base (``base/6_final.odb``) with sign-off's parasitics of it
+(``signoff/eco_input``) and release 1.2's margins (0.11 ns setup, 0.06 ns hold), T22a on cores 12 to 14 and
+T22b on cores 8 to 11, from 02:12 to 02:25.
+
+.. code-block:: text
+
+   T22b (routed source)
+   fpr: ECO timing before repair: worst slack max -0.26, min -0.02, tns max -15.64
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.   (4 times, from the slew repair on)
+   RSZ: 237 resized, 156 buffers in 191 nets (slew); 169 + 20 resized, 95 + 24 pin swaps (setup);
+        42 hold buffers
+   fpr: ECO timing after repair, the repair's parasitics: worst slack max +0.02, min +0.06, tns 0.00
+   trace: after end_incremental: 1878 changed in all, 14 new
+
+   T22a (as the ECO runs)
+   no EST-0027
+   RSZ: 238 resized, 157 buffers in 190 nets (slew); 163 + 5 resized, 52 + 7 pin swaps (setup);
+        42 hold buffers
+   trace: after end_incremental: 1793 changed in all, 83 new
+
+With the routed source, repair_timing still estimates each net it changes by a wire load model, that is with
+no wire, as the ECO's comment records for trial F's database; it read its own result as met, and it took
+twice as many pin swaps, whose new nets it reads without their wire. Both copies stopped after the incremental
+global route and wrote no database, so how sign-off would read T22b's result was not measured. The
+specification keeps the override, with this trial as its reason. In both copies nets outside the touched ones
+lost their wires in the incremental route (14 and 83), as in T21; they were not traced further here.
