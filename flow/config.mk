@@ -70,10 +70,6 @@ export FPR_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(FPR_ROOT)/flow/place_repair.tcl
 # Each setup repair stops after this many iterations, so that a design far from closure finishes the stage.
 export FPR_REPAIR_ITERATIONS ?= 1000
-# Slew and capacitance repair margins in percent (repair_design), at placement, clock tree and global route:
-# a single net's estimate still spreads around its extraction (runs/correlation.rst).
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
@@ -96,6 +92,12 @@ export SETUP_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Slew and capacitance repair margins in percent of the global-route stage's repair_design: a single net's
+# estimate still spreads around its extraction (runs/correlation.rst). ORFS's own SLEW_MARGIN and CAP_MARGIN
+# stay unset, since they apply to the placement stage's repair_design too: with both at 10 there, the placed
+# utilization of run13 came out at 56.1%, over the floorplan check's 56% (release 1.1: 55.8%).
+export FPR_GRT_SLEW_MARGIN = 10
+export FPR_GRT_CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_repair.tcl
 # The detailed router's settings live in flow/detail_route.tcl, which the ECO sources too.

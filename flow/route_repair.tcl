@@ -20,7 +20,7 @@ report_tns
 # without new buffers, which would start new strings. Slew and capacitance are mended with a margin, since the
 # estimate of a single net still spreads around the extraction (the routed base of release 1.1 left 192 nets
 # over the slew limit for the ECO).
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin [fpr::setting FPR_GRT_SLEW_MARGIN] -cap_margin [fpr::setting FPR_GRT_CAP_MARGIN]
 repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_iterations [fpr::setting FPR_REPAIR_ITERATIONS] -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
