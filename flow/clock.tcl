@@ -79,10 +79,14 @@ foreach {spine spine_y members} [list \
 }
 
 # SINKS TO TAPS
-foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Every register of one unit (the first part of its instance name) joins the one tap nearest the centroid of
+# that unit's registers on this net. A path between two taps shares only the root buffer's clock path, so the
+# aged late derate and the early derate on the rest of both clock paths count in full: on release 1.1's
+# routed base 96 of sign-off's 200 worst setup endpoints were such paths inside u_pix_out (taps a_east and
+# b_east) and u_ref_dist (six taps), among them the worst, u_ref_dist's slot_read_q to word_index_q[2]
+# (-0.260 ns, 0.32 ns of derate on 1.9 ns of clock path apart). The lane-gated nets behind the taps keep
+# their own trees.
+proc fpr::nearest_tap {taps x y} {
   set best ""
   foreach tap $taps {
     lassign $tap net tap_x tap_y
@@ -92,9 +96,51 @@ foreach iterm $sinks {
       set best_distance $distance
     }
   }
-  $iterm disconnect
-  $iterm connect $best
+  return $best
 }
+set units [dict create]
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set unit [lindex [split [[$iterm getInst] getName] /] 0]
+  dict lappend units $unit [list $iterm $x $y]
+}
+dict for {unit members} $units {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member iterm x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $members]
+  set best [fpr::nearest_tap $taps [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts "fpr: unit $unit: $count registers on [$best getName]"
+}
+# A tap that no unit chose is removed with its buffer, so that the tree builder gets no root without sinks.
+set used {}
+foreach tap $taps {
+  set net [lindex $tap 0]
+  if {[llength [fpr::sinks_of $net]]} {
+    lappend used $tap
+    continue
+  }
+  set name [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+  puts "fpr: tap $name has no registers and is removed"
+}
+set taps $used
 
 # TREE ROOTS
 # The tree builder gets the tap nets, every gated net behind them and the whole APB clock. A gated net that
