@@ -381,8 +381,9 @@ For the length of its repair the ECO answers repair_timing's question whether
 the design is routed with no, so that the nets it changes are estimated from
 placement while every other net keeps sign-off's parasitics. Without that,
 OpenROAD (26Q2) estimates each changed net by a wire load model, that is with
-no wire (EST-0027), and reads its own result as met (trial T22 in run
-eco_estimate, on release 1.1's routed base).
+no wire (EST-0027), and reads its own result as met: on release 1.1's routed
+base it read +0.02 ns, and the routed result -0.08 ns (trials T22b and T22c
+in run eco_estimate).
 
 Sign-off extracts each corner once and scales capacitance by 1.12 at the slow
 corner and 0.88 at the fast one. The flow's wire estimates at placement and

@@ -119,6 +119,15 @@ T22b on cores 8 to 11, from 02:12 to 02:25.
 With the routed source, repair_timing still estimates each net it changes by a wire load model, that is with
 no wire, as the ECO's comment records for trial F's database; it read its own result as met, and it took
 twice as many pin swaps, whose new nets it reads without their wire. Both copies stopped after the incremental
-global route and wrote no database, so how sign-off would read T22b's result was not measured. The
-specification keeps the override, with this trial as its reason. In both copies nets outside the touched ones
+global route and wrote no database. *T22c* then ran the whole round without the override
+(``eco_trace.py --routed-source --untraced``, cores 4 to 7, 04:15 to 05:16) on the same input: after its route
+the ECO's own extraction, at sign-off's scale, read
+
+.. code-block:: text
+
+   fpr: ECO changed 685 cells and 1864 nets
+   fpr: ECO timing after repair: worst slack max -0.08, min +0.06, tns max -0.21
+
+so the repair's own +0.02 ns was 0.10 ns above what the routed result gave. The specification keeps the
+override, with this trial as its reason. In both copies nets outside the touched ones
 lost their wires in the incremental route (14 and 83), as in T21; they were not traced further here.
