@@ -318,6 +318,14 @@ previous one's result and sign-off's parasitics of it; from release 1.2 one
 round runs, on a routed base that the stages before detailed routing repaired
 to margin.
 
+Each register on ``clk`` joins a tap buffer of the trunk. Up to release 1.1
+each joined its nearest tap. From release 1.2 every register of one unit (the
+first part of its instance name) joins the tap nearest the centroid of its
+unit's registers, so that a path inside the unit shares its tap's clock path
+and its derate pessimism is removed, but only within 800 um of that tap;
+a register farther out joins its nearest tap (runs release_1_2_a, T24). A
+tap that no unit chooses is removed.
+
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of
 at most 8, each with a buffer of its own. Each

@@ -80,7 +80,10 @@ foreach {spine spine_y members} [list \
 
 # SINKS TO TAPS
 # Every register of one unit (the first part of its instance name) joins the one tap nearest the centroid of
-# that unit's registers on this net. A path between two taps shares only the root buffer's clock path, so the
+# that unit's registers on this net, if that tap lies within FPR_UNIT_TAP_REACH um of it (Manhattan);
+# a register farther out joins its own nearest tap. Without the reach, release 1.2's first run (run14) put
+# u_pix_out's ev_fill, 1,560 um from the unit's tap, straight on a branch net of that tap's tree, whose
+# clock-pin slew sign-off read at 416 ps at the typical corner (limit 150 ps). A path between two taps shares only the root buffer's clock path, so the
 # aged late derate and the early derate on the rest of both clock paths count in full: on release 1.1's
 # routed base 96 of sign-off's 200 worst setup endpoints were such paths inside u_pix_out (taps a_east and
 # b_east) and u_ref_dist (six taps), among them the worst, u_ref_dist's slot_read_q to word_index_q[2]
@@ -116,12 +119,24 @@ dict for {unit members} $units {
   }
   set count [llength $members]
   set best [fpr::nearest_tap $taps [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  foreach member $members {
-    set iterm [lindex $member 0]
-    $iterm disconnect
-    $iterm connect $best
+  foreach tap $taps {
+    if {[lindex $tap 0] eq $best} {
+      lassign $tap net best_x best_y
+    }
   }
-  puts "fpr: unit $unit: $count registers on [$best getName]"
+  set reach [fpr::dbu [fpr::setting FPR_UNIT_TAP_REACH]]
+  set outside 0
+  foreach member $members {
+    lassign $member iterm x y
+    set tap $best
+    if {abs($x - $best_x) + abs($y - $best_y) > $reach} {
+      set tap [fpr::nearest_tap $taps $x $y]
+      incr outside
+    }
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  puts "fpr: unit $unit: [expr {$count - $outside}] registers on [$best getName], $outside beyond its reach on their nearest taps"
 }
 # A tap that no unit chose is removed with its buffer, so that the tree builder gets no root without sinks.
 set used {}

@@ -76,6 +76,9 @@ export CTS_CLUSTER_SIZE = 8
 # Repeaters every 400 um rather than 100 um take about 0.4 ns out of the deepest lane tree.
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 400
+# A register joins its unit's tap only within this distance of it (flow/clock.tcl). The taps stand 700 to 1,000
+# um apart, so a register within reach lies at most about one tap spacing from the tap it joins.
+export FPR_UNIT_TAP_REACH = 800
 export PRE_CTS_TCL = $(FPR_ROOT)/flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FPR_ROOT)/flow/clock_repair.tcl

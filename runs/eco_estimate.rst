@@ -80,15 +80,6 @@ undid: the incremental global router marks the nets of a swapped gate for rerout
 clear the mark, and at the end of the incremental route it reroutes them and drops their detailed wires. The
 ECO's check before the route finds them and routes them with the touched nets, as it did in every round.
 
-Not checked
------------
-
-* T21 traced the second round only; the first round's 27 such nets (all in ``g_lane[3]``'s first ten named)
-  were not traced, and that the mark comes from the undone swap is read from the incremental router's
-  behaviour in these two trials, not from its source.
-* T20 checked the scaled estimate on one round's result; the rounds before it still read the nominal one in
-  every record up to release_1_1.
-
 Without the override (T22)
 --------------------------
 
@@ -131,3 +122,37 @@ the ECO's own extraction, at sign-off's scale, read
 so the repair's own +0.02 ns was 0.10 ns above what the routed result gave. The specification keeps the
 override, with this trial as its reason. In both copies nets outside the touched ones
 lost their wires in the incremental route (14 and 83), as in T21; they were not traced further here.
+
+Release 1.2's round (T23)
+-------------------------
+
+*Trial T23* traced the nets that lose their wires before the ECO's route in the one round of release 1.2's run
+(run14: its routed base ``base/6_final.odb`` and sign-off's parasitics of it, ``signoff/eco_input``), with
+copies of 8ecaea3's ``flow/eco.tcl`` from ``scripts/flow/eco_trace.py``, T23a as the ECO runs (cores 0 to 3)
+and T23b with ``--skip-pin-swap`` (cores 4 to 7), 05:21 to 05:35.
+
+.. code-block:: text
+
+   T23a: trace: after end_incremental: 823 changed in all, 8 new
+         the same 8 nets as the round itself reported, each with its whole wire lost, all in g_lane[2]:
+         _01755_ and _01842_ on B and A of _08310_, _01838_ and _01840_ on A and B of _08308_,
+         _01847_ and _01899_ on B and A of _08386_, _01964_ and _01906_ on B and A of _08477_
+   T23b: trace: after end_incremental: 786 changed in all, 4 new
+         _01843_, _01844_, _01845_ on A1, A2 and B1 of _08313_, and _01846_, the net that _08313_ drives
+
+In T23a the eight nets sit in pairs on the commutative inputs of four gates, as in T21: the nets of pin swaps
+that repair_timing tried and undid. Without pin swaps (T23b) those eight keep their wires, and four others
+lose theirs: every net of one gate, ``_08313_``. That the gate was resized and the size undone is read from the
+pins alone, not from the repair's log. In both cases the ECO's check before its route finds the nets and routes
+them with the touched ones, as the round did.
+
+Not checked
+-----------
+
+* T21 traced release_1_1_b's second round and T23 release 1.2's round; release_1_1's first round's 27 such
+  nets (all in ``g_lane[3]``'s first ten named) were not traced, and that the mark comes from an undone move
+  is read from the incremental router's behaviour in these trials, not from its source.
+* T22c measured the round without the override on release 1.1's base only, by the ECO's own extraction
+  after its route, which equalled sign-off's on T19's database (T20); sign-off did not run on it.
+* T20 checked the scaled estimate on one round's result; the rounds before it still read the nominal one in
+  every record up to release_1_1.
