@@ -407,8 +407,8 @@ route's lengths for resistance, per micron of Steiner length for the placement
 estimate of signal and clock nets, and the cuts at sign-off's resistance. The
 platform's values had Metal5's capacitance at a third of the extracted value,
 each layer's resistance 1.4 to 5.8 times the extracted one, and the cuts at
-2 ohm. The stages before detailed routing repair setup to 0.15 ns and hold to
-0.10 ns, and the global-route stage repairs slew and capacitance to 10% below
+2 ohm. The clock-tree and global-route stages repair setup to 0.15 ns and hold
+to 0.10 ns, and the global-route stage repairs slew and capacitance to 10% below
 their limits; the ECO repairs
 setup to 0.11 ns and hold to 0.06 ns.
 

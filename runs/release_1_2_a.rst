@@ -2,9 +2,9 @@ Release 1.2, first clean run (release_1_2_a)
 =============================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` with ``FPR_CPUS=8-14``, from a fresh clone of commit 8ecaea3 with an
-empty build folder, eight threads on the seven cores 8 to 14, from 02:47 to about 06:20. It is the first run of
-release 1.2's flow: every estimate reads ``flow/parasitics_rc.tcl`` (runs/correlation.rst), the stages before
-detailed routing repair to 0.15 ns of setup and 0.10 ns of hold, the global-route stage repairs every violating
+empty build folder, eight threads on the seven cores 8 to 14, from 02:47 to 06:07. It is the first run of
+release 1.2's flow: every estimate reads ``flow/parasitics_rc.tcl`` (runs/correlation.rst), the clock-tree and
+global-route stages repair to 0.15 ns of setup and 0.10 ns of hold, the global-route stage repairs every violating
 endpoint and mends slew and capacitance 10% below their limits, every register of a unit joins one clock tap,
 and one ECO round ends the flow (0.11 ns setup and 0.06 ns hold). It is **not a release**: sign-off failed one
 check, the clock-pin slew at the typical corner, on one pin.
@@ -126,10 +126,48 @@ gates such as ``_359_`` and on an antenna diode's net), which the stage's repair
 antenna repair came after it. The ECO's 297 cells are mostly its slew repair (285 of them), which aims 20%
 below the limit where the global-route stage aims 10% below.
 
-Own checks and views
---------------------
+Own checks
+----------
 
-The own checks ran after sign-off (see the run table). ``make views FPR_VIEWS_AFTER= FPR_CPUS=0-7`` and ``make
+===================== ====================================================== ==========
+check                 result                                                 verdict
+===================== ====================================================== ==========
+scan shift            8 chains, 10,279 flops on the chains                   PASS
+reset state           RTL and netlist, 15 reads, 0 unknown                   PASS
+clock slew            5 clock pins over 0.4 ns at slow in every mode, worst  FAIL
+                      0.487 ns at ``u_pix_out/ev_fill``, the others the
+                      inputs of leaf buffers on the same branch net
+clock skew            0.605 ns on clk at slow aged (limit 0.6 ns), from      FAIL
+                      ``g_lane[5]``'s ``u_ram/dout_q[20]`` at 1.663 ns to
+                      ``g_lane[3]``'s ``host_addr_q[0]`` at 2.267 ns
+insertion             2.380 ns at slow aged with the late derates (limit     PASS
+                      2.7 ns)
+macro clock leads     0.407 to 0.454 ns at slow aged (window 0.3 to 0.6 ns)  PASS
+trunk rule            467 nets, 4458 segments (0 pin access), 10055 vias,    PASS
+                      5955 patches; 0 off rule, 0 closer than twice the
+                      spacing
+TopMetal2 spacing     0 TopMetal2 shapes                                     PASS
+placed layout         utilization 55.8%, no row across a macro               PASS
+===================== ====================================================== ==========
+
+``make signoff`` ended with ``own-checks: FAIL check-clock-slew check-clock-skew`` and a non-zero exit. Both
+clock fails come from the tap change of 8ecaea3: the branch net that carries ``ev_fill`` gives the slew, and
+the per-unit tap trees spread the arrivals (release 1.1: skew 0.294 ns, insertion 2.120 ns).
+
+Trial T24 (clock tree stage only)
+---------------------------------
+
+HEAD keeps a register on its unit's tap only within 800 um of it (``FPR_UNIT_TAP_REACH``). T24 ran the clock
+tree stage (``do-cts``) of that flow on this run's ``3_place.odb``, in a scratch copy of its build folder, on
+cores 0 to 7 from 05:58: 227 of u_pix_out's 998 registers and 42 of u_ref_dist's 937 went to their nearest
+taps, and nine taps stayed in use.
+
+T24_RESULT
+
+Views
+-----
+
+``make views FPR_VIEWS_AFTER= FPR_CPUS=0-7`` and ``make
 views-check`` ran in the same clone on the ECO round's database (05:44 to 05:57) and passed, the trunk report
 read back among them:
 

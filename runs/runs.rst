@@ -79,6 +79,14 @@ release_1_1_b, T19       ECO 3, sign-off  b4e462d    +0.030      0.00       +0.0
 eco_estimate, T20        ECO 3, ECO est.  b4e462d    +0.03       0.00       +0.03      n/a    n/a      n/a
 release_1_1, base        GDS              b4e462d    n/a         n/a        n/a        0      0 (0)    n/a
 release_1_1, sign-off    ECO 3, sign-off  b4e462d    +0.030      0.00       +0.028     n/a    0        2,177,784
+calibrated_a             placement repair b4e462d    -0.11       -2.63      n/a        n/a    n/a      n/a
+calibrated_b, tree       clock tree       b4e462d    -0.11       -0.24      +0.08      n/a    n/a      2,117,709
+calibrated_b             global route     b4e462d    -0.22       -0.76      +0.07      0      n/a      2,163,730
+release_1_2_a, tree      clock tree       b4e462d    -0.11       -0.11      +0.09      n/a    n/a      2,120,322
+release_1_2_a, grt       global route     b4e462d    -0.09       -0.43      +0.05      0      n/a      2,164,765
+release_1_2_a, base      GDS              b4e462d    -0.05       -0.08      -0.02      0      0 (0)    2,171,834
+release_1_2_a, sign-off  ECO 1, sign-off  b4e462d    +0.068      0.00       +0.046     n/a    0        2,175,229
+eco_estimate, T22c       ECO 1, ECO est.  b4e462d    -0.08       -0.21      +0.06      n/a    n/a      n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -127,3 +135,16 @@ that change before the ECO's route in release_1_1_b's second round (no row: it s
 release_1_1 ran ``make signoff`` from a clean clone of cbeb65c, with the third ECO round: its databases equal
 release_1_1_b's up to the second round and T19's after the third (MD5), its sign-off verdict was SIGNOFF PASS
 with every own check passing, the trunk rule at 0 off rule, and it is release 1.1.
+correlation (no row) read release_1_1's own databases with the flow's estimates (runs/correlation.rst) and wrote
+flow/parasitics_rc.tcl; its probes C1 to C6 changed one group of values at a time. calibrated_a ran ``make
+signoff`` from a clean clone of 1825c94 (the calibrated estimates, the margins and one ECO round) and stopped at
+the floorplan check with 56.1% placed utilization, since ORFS's SLEW_MARGIN and CAP_MARGIN reached the
+placement stage's repair too; calibrated_b ran 10e14c2, which keeps them to the global-route stage, and was
+stopped after the global route, before detailed routing, at -0.22 ns. release_1_2_a ran ``make signoff`` from a
+clean clone of 8ecaea3, which adds the clock taps by unit: SIGNOFF FAIL on the clock-pin slew of one register
+at the typical corner, the own checks' clock slew and skew failing too, every other check passing; its base row
+gives sign-off's parasitics of the routed base as the ECO read them, and its DRC column the router's markers.
+eco_estimate T22 ran the ECO round without its design_is_routed override on release_1_1's base (T22c to its
+end; the row gives the ECO's own estimate after its route), and T23 traced the nets that change before the
+route in release_1_2_a's round (no row). T24 ran the clock tree stage of dfcdfad's tap reach on
+release_1_2_a's placement (runs/release_1_2_a.rst).

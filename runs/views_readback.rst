@@ -305,3 +305,39 @@ clock tree and the trunk now on Metal4 and Metal5. The trunk report among the vi
    5882 patches, 0 off rule, 0 of them closer to another net than twice the layer's minimum spacing
 
 It is written, and, as before, not read back by ``make views-check``.
+
+Views of release_1_2_a's final database
+---------------------------------------
+
+``make views FPR_VIEWS_AFTER= FPR_CPUS=0-7 FPR_VIEW_THREADS=8`` and ``make views-check`` ran in release_1_2_a's
+clone at 8ecaea3 on its ECO round's database, while that run's sign-off went on (05:44 to 05:57). That run is
+no release (its sign-off failed the clock-pin slew on one pin), so these are no hand-off views; they were
+written and read back to try the read-back of the trunk report, which ``make views-check`` now includes
+(``scripts/flow/read_trunk_report.py``, a805c0d). The views target wrote every view and passed, and the
+read-back passed:
+
+.. code-block:: text
+
+   outline 2720.16 x 1372.68 um, class BLOCK
+   pins: 346 signal pins in the LEF, 346 in the model
+   insertion clk      min 1.404 ns  max 2.249 ns       (slow aged model)
+   insertion clk      min 1.314 ns  max 2.119 ns       (slow fresh model)
+   insertion clk      min 0.581 ns  max 1.069 ns       (fast fresh model)
+   aged to fresh clk insertion 1.061
+   arc from afe_data[0]      setup slack   0.960 ns    (slow aged model)
+   netlist: 110183 instances
+   parasitics: 304 drivers without a load, 0 loaded drivers without parasitics, 0 drivers with partial parasitics
+   mean arrival clk      1.875 ns                      (flat, func, slow SPEF)
+   worst slack max 0.068
+   worst slack min 0.111
+   labels: 348 of 348 LEF pins matched, 348 labels in the GDS
+   PASS trunk report: 467 trunk nets (451 on clk), 4458 segments, 0 pin access, 5955 patches, 10055 vias
+        (as stated), 0 off rule; every trunk net is in the netlist
+   PASS read_gds
+   views-check: PASS
+
+The flat read of func at the slow corner gives sign-off's setup slack on this database (+0.068 ns); the fresh
+and shift modes read 0.535, 0.933 and 1.322 ns. The trunk report's read-back was also run on release 1.1's
+views (PASS, 457 nets, 0 off rule) and on four bad copies of that report (a segment marked off the rule, a
+line that does not parse, a wrong net count in the summary, a net that the netlist lacks), each of which it
+failed.
