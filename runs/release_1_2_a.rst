@@ -154,15 +154,49 @@ placed layout         utilization 55.8%, no row across a macro               PAS
 clock fails come from the tap change of 8ecaea3: the branch net that carries ``ev_fill`` gives the slew, and
 the per-unit tap trees spread the arrivals (release 1.1: skew 0.294 ns, insertion 2.120 ns).
 
-Trial T24 (clock tree stage only)
----------------------------------
+Trial T24 (clock tree and global route)
+---------------------------------------
 
 HEAD keeps a register on its unit's tap only within 800 um of it (``FPR_UNIT_TAP_REACH``). T24 ran the clock
 tree stage (``do-cts``) of that flow on this run's ``3_place.odb``, in a scratch copy of its build folder, on
 cores 0 to 7 from 05:58: 227 of u_pix_out's 998 registers and 42 of u_ref_dist's 937 went to their nearest
 taps, and nine taps stayed in use.
 
-T24_RESULT
+A placement estimate of each clock tree stage's database at the typical corner, with the SDC of func, reads
+the register clock pins (a proxy: sign-off reads the routed tree):
+
+.. code-block:: text
+
+   release_1_2_a 4_cts.odb   0.584 ns u_pix_out/ev_fill, 0.197 ns u_ref_dist/row_end_mark, 0.139 ns next
+   T24 4_cts.odb             0.114 ns u_disp_track/u_sync_vsync/stage_q[2], 0.100 ns next
+
+   T24 clock tree stage: worst slack max -0.24 / min +0.08, tns -1.25 (release_1_2_a: -0.11 / +0.09, -0.11);
+   latest tap tree 2.103 ns at the estimate (release_1_2_a 2.153 ns)
+
+The own clock skew check on the same two databases, with its tables written from a placement estimate at the
+kit's platform values (``clock_tables.py --parasitics placement``, which reads the clock 0.43 ns late on
+release 1.1's routed base, runs/correlation.rst), so as a comparison between the two only:
+
+.. code-block:: text
+
+   release_1_2_a 4_cts.odb   skew 1.164 ns, insertion 3.115 ns (routed and extracted: 0.605 and 2.380 ns)
+   T24 4_cts.odb             skew 0.645 ns, insertion 2.670 ns
+
+T24 then ran the global-route stage (``do-5_1_grt``, 06:31 to 06:50, without the trunk-first step):
+
+.. code-block:: text
+
+   T24 global route, before its repair: worst slack max -0.38 / min -0.01, tns -10.82
+                     after its repair:  worst slack max -0.25 / min +0.03, tns -1.72
+                     macro leads 0.445 to 0.508 ns after the last global route
+   (release_1_2_a: -0.20 / -0.02, -5.46 before; -0.09 / +0.05, -0.43 after; calibrated_b, no tap change:
+   -0.22 / +0.07, -0.76 after)
+
+So the reach takes the long branch net away at the estimate and narrows the skew, but it gives back the setup
+that the taps by unit had gained: at global route T24 reads -0.25 ns, near calibrated_b's -0.22 ns and 0.16 ns
+below release_1_2_a's. The gain of 8ecaea3 came with the far registers on their unit's tap, whose long clock
+wires the tree builder then left unbuffered. Whether sign-off's 150 ps and the own checks' skew limit pass with
+the reach was not measured, since T24 did not route.
 
 Views
 -----

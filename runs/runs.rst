@@ -87,6 +87,8 @@ release_1_2_a, grt       global route     b4e462d    -0.09       -0.43      +0.0
 release_1_2_a, base      GDS              b4e462d    -0.05       -0.08      -0.02      0      0 (0)    2,171,834
 release_1_2_a, sign-off  ECO 1, sign-off  b4e462d    +0.068      0.00       +0.046     n/a    0        2,175,229
 eco_estimate, T22c       ECO 1, ECO est.  b4e462d    -0.08       -0.21      +0.06      n/a    n/a      n/a
+tap_reach T24, tree      clock tree       b4e462d    -0.24       -1.25      +0.08      n/a    n/a      2,120,400
+tap_reach T24            global route     b4e462d    -0.25       -1.72      +0.03      0      n/a      2,166,284
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -146,5 +148,5 @@ at the typical corner, the own checks' clock slew and skew failing too, every ot
 gives sign-off's parasitics of the routed base as the ECO read them, and its DRC column the router's markers.
 eco_estimate T22 ran the ECO round without its design_is_routed override on release_1_1's base (T22c to its
 end; the row gives the ECO's own estimate after its route), and T23 traced the nets that change before the
-route in release_1_2_a's round (no row). T24 ran the clock tree stage of dfcdfad's tap reach on
+route in release_1_2_a's round (no row). T24 ran the clock tree and global-route stages of dfcdfad's tap reach on
 release_1_2_a's placement (runs/release_1_2_a.rst).
