@@ -80,15 +80,20 @@ foreach {spine spine_y members} [list \
 
 # SINKS TO TAPS
 # Every register of one unit (the first part of its instance name) joins the one tap nearest the centroid of
-# that unit's registers on this net, if that tap lies within FPR_UNIT_TAP_REACH um of it (Manhattan);
-# a register farther out joins its own nearest tap. Without the reach, release 1.2's first run (run14) put
-# u_pix_out's ev_fill, 1,560 um from the unit's tap, straight on a branch net of that tap's tree, whose
-# clock-pin slew sign-off read at 416 ps at the typical corner (limit 150 ps). A path between two taps shares only the root buffer's clock path, so the
+# that unit's registers on this net. A path between two taps shares only the root buffer's clock path, so the
 # aged late derate and the early derate on the rest of both clock paths count in full: on release 1.1's
 # routed base 96 of sign-off's 200 worst setup endpoints were such paths inside u_pix_out (taps a_east and
 # b_east) and u_ref_dist (six taps), among them the worst, u_ref_dist's slot_read_q to word_index_q[2]
-# (-0.260 ns, 0.32 ns of derate on 1.9 ns of clock path apart). The lane-gated nets behind the taps keep
-# their own trees.
+# (-0.260 ns, 0.32 ns of derate on 1.9 ns of clock path apart).
+# A register farther than FPR_UNIT_TAP_REACH um (Manhattan) from its unit's tap joins a branch tap of that
+# tap instead: the unit's far registers, grouped by the tap nearest each, get a buffer of the trunk's size at
+# the register nearest their group's centroid, driven from the unit's tap net, and the tree builder builds a
+# tree below each such branch net as below a tap (named clk_tap_<tap>_far_<n>). Without the branch, release
+# 1.2's first run (run14) put u_pix_out's ev_fill, 1,560 um from the unit's tap, straight on a branch net of
+# that tap's tree, whose clock-pin slew sign-off read at 416 ps at the typical corner (limit 150 ps); with
+# such registers on their nearest taps instead (trial T24), the setup estimate at global route fell from
+# -0.09 to -0.25 ns, since their paths into the unit crossed taps again. The lane-gated nets behind the taps
+# keep their own trees.
 proc fpr::nearest_tap {taps x y} {
   set best ""
   foreach tap $taps {
@@ -109,6 +114,9 @@ foreach iterm $sinks {
   set unit [lindex [split [[$iterm getInst] getName] /] 0]
   dict lappend units $unit [list $iterm $x $y]
 }
+set reach [fpr::dbu [fpr::setting FPR_UNIT_TAP_REACH]]
+set branches 0
+set branch_taps {}
 dict for {unit members} $units {
   set sum_x 0.0
   set sum_y 0.0
@@ -124,19 +132,51 @@ dict for {unit members} $units {
       lassign $tap net best_x best_y
     }
   }
-  set reach [fpr::dbu [fpr::setting FPR_UNIT_TAP_REACH]]
-  set outside 0
+  set far [dict create]
   foreach member $members {
     lassign $member iterm x y
-    set tap $best
-    if {abs($x - $best_x) + abs($y - $best_y) > $reach} {
-      set tap [fpr::nearest_tap $taps $x $y]
-      incr outside
-    }
     $iterm disconnect
-    $iterm connect $tap
+    if {abs($x - $best_x) + abs($y - $best_y) > $reach} {
+      dict lappend far [[fpr::nearest_tap $taps $x $y] getName] $member
+    } else {
+      $iterm connect $best
+    }
   }
-  puts "fpr: unit $unit: [expr {$count - $outside}] registers on [$best getName], $outside beyond its reach on their nearest taps"
+  set outside 0
+  dict for {near group} $far {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $group {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set group_x [expr {$sum_x / [llength $group]}]
+    set group_y [expr {$sum_y / [llength $group]}]
+    set site ""
+    foreach member $group {
+      set distance [expr {abs([lindex $member 1] - $group_x) + abs([lindex $member 2] - $group_y)}]
+      if {$site eq "" || $distance < $site_distance} {
+        set site [[[lindex $member 0] getInst] getLocation]
+        set site_distance $distance
+      }
+    }
+    set name [$best getName]_far_$branches
+    incr branches
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] ${name}_cell]
+    $buffer setLocation {*}$site
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set branch_net [fpr::new_net $name]
+    [$buffer findITerm X] connect $branch_net
+    foreach member $group {
+      [lindex $member 0] connect $branch_net
+    }
+    lappend branch_taps $branch_net
+    incr outside [llength $group]
+    puts [format "fpr: unit %s: %d registers beyond its reach (nearest tap %s) on branch %s at (%.1f, %.1f) um" \
+      $unit [llength $group] $near $name [fpr::um [lindex $site 0]] [fpr::um [lindex $site 1]]]
+  }
+  puts "fpr: unit $unit: [expr {$count - $outside}] registers on [$best getName], $outside on its branches"
 }
 # A tap that no unit chose is removed with its buffer, so that the tree builder gets no root without sinks.
 set used {}
@@ -165,6 +205,9 @@ set roots {}
 foreach tap $taps {
   lappend roots [[lindex $tap 0] getName]
 }
+foreach net $branch_taps {
+  lappend roots [$net getName]
+}
 lappend roots [[[$block findBTerm apb_pclk] getNet] getName]
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
@@ -175,4 +218,4 @@ foreach inst [$block getInsts] {
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [join $roots]]
-puts "fpr: clk trunk with [llength $taps] taps over [llength $sinks] sinks, [llength $roots] tree roots"
+puts "fpr: clk trunk with [llength $taps] taps and [llength $branch_taps] branch taps over [llength $sinks] sinks, [llength $roots] tree roots"

@@ -6,11 +6,11 @@ set early_min 0.3
 set early_max 0.6
 
 # MACRO CLOCK TAPS
-# A macro that sat on the ungated clock joins the tap nearest its clock pin. One behind a lane clock gate
-# joins the gated net at the gate, ahead of that net's own tree.
+# A macro that sat on the ungated clock joins the tap nearest its clock pin (a branch tap of flow/clock.tcl
+# is none). One behind a lane clock gate joins the gated net at the gate, ahead of that net's own tree.
 set taps {}
 foreach net [$block getNets] {
-  if {[string match clk_tap_* [$net getName]]} {
+  if {[string match clk_tap_* [$net getName]] && ![string match clk_tap_*_far_* [$net getName]]} {
     lappend taps $net
   }
 }

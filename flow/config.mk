@@ -76,8 +76,9 @@ export CTS_CLUSTER_SIZE = 8
 # Repeaters every 400 um rather than 100 um take about 0.4 ns out of the deepest lane tree.
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 400
-# A register joins its unit's tap only within this distance of it (flow/clock.tcl). The taps stand 700 to 1,000
-# um apart, so a register within reach lies at most about one tap spacing from the tap it joins.
+# A register joins its unit's tap straight only within this distance of it, and a branch tap of that tap
+# beyond it (flow/clock.tcl). The taps stand 700 to 1,000 um apart, so a register within reach lies at most
+# about one tap spacing from the tap it joins.
 export FPR_UNIT_TAP_REACH = 800
 export PRE_CTS_TCL = $(FPR_ROOT)/flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -98,8 +99,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Slew and capacitance repair margins in percent of the global-route stage's repair_design: a single net's
 # estimate still spreads around its extraction (runs/correlation.rst). ORFS's own SLEW_MARGIN and CAP_MARGIN
 # stay unset, since they apply to the placement stage's repair_design too: with both at 10 there, the placed
-# utilization of run13 came out at 56.1%, over the floorplan check's 56% (release 1.1: 55.8%).
-export FPR_GRT_SLEW_MARGIN = 10
+# utilization of run13 came out at 56.1%, over the floorplan check's 56% (release 1.1: 55.8%). The slew
+# margin is the ECO's (20%, flow/eco.tcl): at 10% here, the ECO of release_1_2_a found 286 nets between the
+# two margins on the routed base and spent 285 of its 297 cells on them.
+export FPR_GRT_SLEW_MARGIN = 20
 export FPR_GRT_CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FPR_ROOT)/flow/route_repair.tcl

@@ -325,6 +325,10 @@ proc fpr::tree_registers {net} {
       lappend found $iterm
       continue
     }
+    # A branch tap (flow/clock.tcl) roots a tree of its own.
+    if {[string match clk_tap_*_far_*_cell [$inst getName]]} {
+      continue
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend found {*}[fpr::tree_registers [$output getNet]]
@@ -351,6 +355,7 @@ proc fpr::mean_arrival {iterms} {
 proc fpr::clock_trees {} {
   set block [ord::get_db_block]
   set trees {}
+  set branches {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[string match clk_tap_* $name] && ![string match *_regs $name] && [$block findNet ${name}_regs] ne "NULL"} {
@@ -358,11 +363,15 @@ proc fpr::clock_trees {} {
     }
     set driver [fpr::driver_of $net]
     set gated [expr {[string match *dbITerm* $driver] && [[$driver getMTerm] getName] eq "GCLK"}]
-    if {[string match clk_tap_* $name] || $gated} {
+    if {[string match clk_tap_*_far_* $name]} {
+      dict set branches $name [fpr::tree_registers $net]
+    } elseif {[string match clk_tap_* $name] || $gated} {
       dict set trees $name [fpr::tree_registers $net]
     }
   }
-  return $trees
+  # Branch taps come last, so that a balance that delays a tap's tree has done so before it balances the
+  # branches that hang below that tap.
+  return [dict merge $trees $branches]
 }
 
 # Each lane's register clock pins, by lane number.
