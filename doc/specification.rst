@@ -322,9 +322,14 @@ Each register on ``clk`` joins a tap buffer of the trunk. Up to release 1.1
 each joined its nearest tap. From release 1.2 every register of one unit (the
 first part of its instance name) joins the tap nearest the centroid of its
 unit's registers, so that a path inside the unit shares its tap's clock path
-and its derate pessimism is removed, but only within 800 um of that tap;
-a register farther out joins its nearest tap (runs release_1_2_a, T24). A
-tap that no unit chooses is removed.
+and its derate pessimism is removed. A register within 800 um of that tap
+joins it directly. The registers farther out, grouped by the tap nearest to
+each, join a branch tap: a buffer of the trunk's size at the register nearest
+the group's centre, driven from the unit's tap net, with a tree of its own,
+balanced like a tap's. Without the branch, a far register hung on a long
+unbuffered branch net of its tap's tree (run release_1_2_a); on its nearest
+tap instead, its paths into the unit crossed taps again (trial T24). A tap
+that no unit chooses is removed.
 
 The tree builder's root buffers may not drive more than 8 loads, the Liberty
 limit, so a root with more has its loads split by position into groups of

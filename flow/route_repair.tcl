@@ -30,25 +30,6 @@ detailed_placement
 # minutes.
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# ANTENNAS AND SLEW
-# Antennas are repaired after timing, because the repair reroutes nets. The antenna repair reroutes nets
-# and adds diodes after the slew repair above: at the global-route estimate of release_1_2_a's database 16
-# pins were over the 0.8 ns limit (up to 1.00 ns, runs/correlation_release_1_2.rst), where the antenna repair
-# followed the slew repair and the clock balance. Whatever the estimate now finds over the margins is mended
-# once more, in an incremental route, ahead of the balance: a repair after its cell swaps stops with EST-0104
-# (run closure_a).
-repair_antennas -iterations 5
-estimate_parasitics -global_routing
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "fpr: $slew_misses slew and $cap_misses capacitance misses at the limits after the antenna repair"
-global_route -start_incremental
-repair_design -slew_margin [fpr::setting FPR_GRT_SLEW_MARGIN] -cap_margin [fpr::setting FPR_GRT_CAP_MARGIN]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
-estimate_parasitics -global_routing
-puts "fpr: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses at the limits after the repair"
-
 # CLOCK BALANCE
 # The trees were balanced on placement estimates, which put the gated lane trees about 0.5 ns later than the
 # routed base of clean_pass had them, so the delay-padded tap trees came out late. After the repair and the
@@ -144,7 +125,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
 
 # ANTENNAS
-# A second antenna repair takes what the balance's incremental route leaves.
+# Antennas are repaired after timing, because the repair reroutes nets. No repair can follow: in trial T25 a
+# repair_design after repair_antennas stopped with EST-0104 (inconsistent parasitics state), as a repair after
+# the balance's cell swaps had in run closure_a. The antenna repair's rerouted nets and diodes then stay for
+# the ECO's slew repair.
 repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
