@@ -55,8 +55,14 @@ dict for {name iterms} $trees {
   if {![string match clk_tap_* $name]} {
     continue
   }
-  # One digit after the name, so that a tap's cells leave out those of its branch taps (clk_tap_<tap>_far_<n>).
-  set cells [fpr::cells_named tree_delay_${name}_\[0-9\]]
+  # A tap's cells leave out those of its branch taps (clk_tap_<tap>_far_<n>). insert_buffer appends a serial
+  # number to each name (tree_delay_clk_tap_b_spine_regs_023721 for stage 0).
+  set cells {}
+  foreach inst [fpr::cells_named tree_delay_${name}_*] {
+    if {![string match tree_delay_${name}_far_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
   set before [fpr::mean_arrival $iterms]
   set steps 0
   while {$before ne "" && $steps < 12} {
