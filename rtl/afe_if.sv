@@ -19,6 +19,7 @@ module afe_if (
   input  logic [7:0]   row_index,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         row_beats_done,
+  output logic         row_last_beat,
   output logic         ev_extra,
 
   // ACCEPTED BEATS TO CDS
@@ -33,6 +34,8 @@ module afe_if (
 
   logic [15:0]  row_cmd_q;
   logic         row_strobe_q;
+  logic         strobe_seen_q;     // the AFE samples the strobe at this edge
+  logic         beats_live_q;      // beats sampled from here on answer the command
   logic [143:0] beat_data_q;
   logic         beat_valid_q;
   logic         row_open_q;
@@ -73,11 +76,28 @@ module afe_if (
     end
   end
 
+  // BEAT WINDOW
+  // A beat sampled at or before the edge at which the AFE samples the strobe
+  // was launched before the command reached the AFE, so it is an extra beat.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      strobe_seen_q <= 1'b0;
+      beats_live_q  <= 1'b0;
+    end else begin
+      strobe_seen_q <= row_strobe_q;
+      if (!row_open) begin
+        beats_live_q <= 1'b0;
+      end else if (strobe_seen_q) begin
+        beats_live_q <= 1'b1;
+      end
+    end
+  end
+
   // ROW TRACKING
   // The marker closes the row at its 48th beat, at row_end, or when row_open
   // falls, whichever comes first. It follows any beat taken in its cycle.
   assign row_start = row_open & ~row_open_q;
-  assign beat_take = beat_valid_q & row_open & ~row_done_q;
+  assign beat_take = beat_valid_q & row_open & beats_live_q & ~row_done_q;
   assign last_beat = beat_take & (beat_count_q == 6'd47);
   assign row_mark  = row_open ? (~row_done_q & (last_beat | row_end))
                               : (row_open_q & ~row_done_q);
@@ -108,6 +128,7 @@ module afe_if (
   end
 
   assign row_beats_done = row_beats_done_q;
+  assign row_last_beat  = last_beat;
   assign ev_extra       = ev_extra_q;
 
   // BEAT TO CDS

@@ -123,6 +123,7 @@ module gienah_fpr #(
   logic        row_end;
   logic [7:0]  row_index;
   logic        row_beats_done;
+  logic        row_last_beat;
   logic [3:0]  rows_sent;
   logic        frame_adapt;
   logic [3:0]  frame_step;
@@ -249,6 +250,7 @@ module gienah_fpr #(
     .window_open    (window_open),
     .frame_start    (frame_start),
     .row_beats_done (row_beats_done),
+    .row_last_beat  (row_last_beat),
     .rows_sent      (rows_sent),
     .cmd_issue      (cmd_issue),
     .cmd_word       (cmd_word),
@@ -277,6 +279,7 @@ module gienah_fpr #(
     .row_end        (row_end),
     .row_index      (row_index),
     .row_beats_done (row_beats_done),
+    .row_last_beat  (row_last_beat),
     .ev_extra       (ev_extra),
     .beat_take      (beat_take),
     .beat_signal    (beat_signal),

@@ -14,6 +14,7 @@ module scan_sched (
   input  logic        window_open,
   input  logic        frame_start,
   input  logic        row_beats_done,
+  input  logic        row_last_beat,
   input  logic [3:0]  rows_sent,
 
   output logic        cmd_issue,
@@ -75,7 +76,8 @@ module scan_sched (
   assign issue         = (state_q == WINDOW) && locked && cfg_enable && window_open && stream_clear;
   assign row_done      = (state_q == ROW) && row_beats_done;
   assign row_lost      = (state_q == ROW) && !row_beats_done && !locked;
-  assign row_timed_out = (state_q == ROW) && !row_beats_done && locked && (remain_q <= 16'd1);
+  // The 48th beat taken in the last cycle completes the row, so it is no timeout.
+  assign row_timed_out = (state_q == ROW) && !row_beats_done && !row_last_beat && locked && (remain_q <= 16'd1);
   assign row_finish    = row_done || row_timed_out;
   assign frame_done    = row_finish && (row_q == last_row_q);
   assign gap_lost      = (state_q == WINDOW) && !locked;
