@@ -5,8 +5,7 @@ set ::fpr_scan_free 1
 source flow/sdc/gienah_fpr.sdc
 
 # TEST CONTROLS
-# scan_en and test_mode are held by case analysis in every sign-off mode, so their own paths are timed only
-# in scan shift, with 19.8 ns from the input delay to the capture edge. Here they get three core periods
-# into either clock domain, which leaves 18.3 ns after the input delay. Without this bound the crossing
+# scan_en and test_mode get three core periods into either clock domain, 18.3 ns after the input delay, against
+# the 19.8 ns that shift and shift_fresh give scan_en after its 20 ns input delay. Without this bound the crossing
 # bounds would time them as 7.3 ns paths, and the resizer would chase the enable tree.
 set_max_delay 21.9 -from [get_ports {scan_en test_mode}]

@@ -29,8 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROLS
 if {$fpr_shift} {
-  # Scan shift holds test_mode and scan_en high, which selects the scan inputs and bypasses the reset synchronizers.
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  # Scan test holds test_mode high, which bypasses the reset synchronizers. scan_en stays free, so that its paths to
+  # the scan flops and the clock gates are timed against its 20 ns budget, with the shift and capture paths behind it.
+  set_case_analysis 1 [get_ports test_mode]
 } elseif {!$fpr_scan_free} {
   # Functional operation holds test_mode and scan_en low.
   set_case_analysis 0 [get_ports {test_mode scan_en}]
