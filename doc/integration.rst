@@ -194,7 +194,7 @@ the block's registers, at every corner. Inputs are timed with an
      - ``apb_pclk``
      - 12.5 ns
      - 10 fF
-   * - ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 3.65 ns
      - 10 fF
@@ -203,8 +203,12 @@ the block's registers, at every corner. Inputs are timed with an
      - 3.65 ns
      - 10 fF
 
-In shift and shift_fresh every synchronous port has 20.0 ns each way against
-its chain's clock. Every output is driven straight from a register.
+``test_mode`` and ``scan_en`` are held at 0 in func and func_fresh and have no
+budget there. In shift and shift_fresh every synchronous port has 20.0 ns each
+way against its chain's clock. ``test_mode`` is held at 1 there and
+``scan_en`` is free, so its paths to every scan flop and to the clock gates'
+test enable are timed for setup, hold and clock gating against its 20.0 ns.
+Every output is driven straight from a register.
 
 Asynchronous inputs
 -------------------

@@ -20,14 +20,15 @@ Cause
 Repair spent over ten minutes at -1.90 ns on scan enable pins (SCE) of the pixel output and the lanes.
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that the shift paths get hold repair, and so
 it also times the enable tree from the west edge to every scan flop at 7.3 ns, behind an input delay of
-3.65 ns. No sign-off mode has that path: the functional modes hold ``scan_en`` low, and scan shift runs at
-40 ns with a 20 ns input delay.
+3.65 ns. No sign-off mode of this run timed that path: the functional modes held ``scan_en`` low, and
+shift and shift_fresh held it high. They now leave it free, at 40 ns with a 20 ns input delay.
 
 Fix
 ---
 
 ``flow/sdc/flow.sdc`` gives paths from ``scan_en`` and ``test_mode`` three core periods for setup (18.0 ns
-after input delay and uncertainty, against 19.8 ns in shift) and keeps their hold check at the launch edge.
+after input delay and uncertainty, against the 19.8 ns that shift and shift_fresh now give ``scan_en``) and
+keeps their hold check at the launch edge.
 The committed mode SDCs are unchanged. The next run starts from synthesis, because the flow SDC is an
 input of that stage.
 
