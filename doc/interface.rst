@@ -6,7 +6,7 @@ It is complete enough to verify the block from, and the reference model
 (``model/gienah_model.py``) follows it. Where two requests can meet on one
 address or resource, the outcome is given, or the order is stated to be free.
 
-The block has one parameter, ``LANES`` (6 to 8, default 8). Widths and figures
+The block has one parameter, ``LANES`` (6 to 8, default 6). Widths and figures
 below are for any legal value unless a value is named.
 
 Ports
@@ -56,8 +56,10 @@ AFE sample beats
 
 A beat is captured on every ``clk`` edge with ``afe_valid`` high. Slots 0 to 7
 are sensor columns, slots 8 to 11 the reference electrodes, each a 12-bit
-unsigned ADC code. After each row command the first beat is the reset phase,
-the second the signal phase, and so on, so beat ``k`` of a row belongs to pair
+unsigned ADC code. Beat 0 of a row is the first beat sampled after the edge
+that samples ``afe_row_strobe``, so it may come at the next edge. A beat
+sampled at or before that edge is an extra beat. Beat 0 is the reset phase,
+beat 1 the signal phase, and so on, so beat ``k`` of a row belongs to pair
 ``p = k div 2`` and is a reset beat for even ``k``. Pair ``p`` carries sensor
 columns ``8p`` to ``8p+7`` in slots 0 to 7. A row is 24 pairs (48 beats) and
 192 columns.
@@ -137,12 +139,14 @@ Latency
 Latency is counted from the ``clk`` edge that samples a signal beat at the
 port to the edge that completes the transfer of the last word carrying its
 pixels, with ``pix_ready`` held high. It is at most 12 cycles. With ``LANES``
-= 8 it is 10 cycles for both words of every pair. With fewer lanes it depends
-on the beat spacing, and the bound of 12 holds for beats on the paced schedule
-(AFE sample beats). Bursts that keep the average rate but come earlier than
-the schedule can take longer. The bound holds for rows without dropped pairs. After a drop a
-lane may have to read a word that it could not prefetch, and its pixels can
-then come up to four cycles later until the next gap in the columns.
+= 8 it is 10 cycles for every pair, and the pair's first word is transferred
+one cycle earlier. With fewer lanes it depends on the beat spacing, and the
+bound of 12 holds whenever no gap between beats is shorter than the paced
+schedule's gap at that beat (AFE sample beats). Bursts that keep the average
+rate but come earlier than the schedule can take longer. The bound holds for
+rows without dropped pairs. After a drop a lane may have to read a word that
+it could not prefetch, and its pixels can then come up to four cycles later
+until the next gap in the columns.
 
 Column buffer
 -------------
@@ -179,9 +183,11 @@ for bits [63:32]. Bits [1:0] of the address are ignored.
   SRAM access. ``WHOLD`` is zero after an APB reset.
 
 SRAM accesses (high-half writes and low-half reads) hold ``apb_pready`` low
-until the core has made the access, typically 8 to 14 ``apb_pclk`` cycles. A
-weight write needs ``apb_pstrb`` = 0xF; with other strobes it completes at once
-with ``apb_pslverr`` and changes nothing. An access of either half to a lane at or
+until the core has made the access. This takes 4 to 6 wait states at ``clk``
+periods of 7.3 to 10 ns and ``apb_pclk`` periods of 25 to 50 ns, with and
+without row traffic, and 5 at the nominal periods. A weight write of either
+half needs ``apb_pstrb`` = 0xF. With other strobes it completes at once with
+``apb_pslverr`` and changes nothing. An access of either half to a lane at or
 above ``LANES`` completes at once with ``apb_pslverr``, reads 0 and changes
 nothing, including WSTAGE and WHOLD. This check comes before the rules above.
 
@@ -208,7 +214,8 @@ Registers
 Registers are 32 bits at word addresses, and bits [1:0] of the address are
 ignored. Register writes take effect with byte strobes (``apb_pstrb``). Register accesses complete without wait states. An
 access to an address not listed (below 0x8000) completes with ``apb_pslverr``,
-reads 0 and changes nothing. Writes to read-only fields are ignored.
+reads 0 and changes nothing. Bits outside the listed fields read 0, and writes
+to them are ignored, as are writes to read-only fields.
 
 ====== ========== ====== ======================================================
 offset name       access fields
@@ -225,6 +232,9 @@ offset name       access fields
 0x024  ERRCNT1    RO     [7:0] EARLY, [15:8] TIMEOUT, [23:16] EXTRA, [31:24] LOCKLOSS
 0x028  PROGRESS   RO     [7:0] current row, [23:8] frames done
 ====== ========== ====== ======================================================
+
+The current row in PROGRESS is 0 from each frame start and steps by one when
+a row ends by its 48th beat or its timeout, except after row LAST_ROW.
 
 Reset values: CTRL 0x0000_0400 (disabled, adaptation off, STEP 4), SCAN
 0x0400_00FF (LAST_ROW 255, TIMEOUT 1024), TRACK 0x0000_2410 (GUARD 16,
@@ -243,7 +253,7 @@ bit name       event
 2   DROP       the column buffer dropped a pair
 3   EARLY      the panel's DE rose inside a predicted window
 4   TIMEOUT    a row ended without its 48 beats
-5   EXTRA      a beat arrived with no row open
+5   EXTRA      an extra beat arrived (AFE sample beats)
 6   LOCKLOSS   display lock was lost while a frame was in progress
 7   LOCK       display lock was gained
 8   CORERST    the core was reset (seen from the APB side)
@@ -338,9 +348,12 @@ Scan scheduler
 With ENABLE set and lock held, the scheduler waits for a display frame start,
 takes the settings shadow and scans rows 0 to LAST_ROW. For each row it issues
 one command at the first cycle in which the window is open, then expects the
-row's 48 beats. A row ends at its 48th beat, or TIMEOUT cycles after its
-command (TIMEOUT counts, the missing words become fillers). A TIMEOUT of 0
-acts as 1. The next command
+row's 48 beats. A row ends at its 48th beat, or when it times out (TIMEOUT
+counts, the missing words become fillers). TIMEOUT counts from the edge S that
+samples ``afe_row_strobe``. A 48th beat sampled by edge S + TIMEOUT - 4
+completes the row, and one sampled from S + TIMEOUT on is too late. Between
+the two either outcome is free, and the counters follow the outcome. A
+TIMEOUT of 0 acts as 1. The next command
 waits for the next open window cycle after the row has ended and every word
 of the rows before it has been transferred on the pixel stream. So the
 frame buffer's back-pressure delays the next row rather than losing its
@@ -351,7 +364,9 @@ display frames.
 If lock is lost during a sensor frame, the current row ends at once (its
 missing words become fillers), LOCKLOSS counts and the scheduler waits for
 lock and a new frame start. A cleared ENABLE stops the scheduler after the
-current row. BUSY reads 1 while a sensor frame is in progress.
+current row. The sensor frame then ends (BUSY 0, FRAME not counted), and the
+next rising ENABLE starts a new frame from row 0. BUSY reads 1 while a sensor
+frame is in progress.
 
 Resets
 ------

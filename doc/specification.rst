@@ -375,10 +375,11 @@ meets the rules of the first route.
 
 The ECO works on the routed database with sign-off's parasitics. In order,
 it repairs slew with new repeaters of ``sg13g2_buf_4`` or larger aiming 20%
-below the limit, steps each macro's clock delay cells until the macro leads
-its lane's registers by 0.35 to 0.55 ns, steps hold delay cells on paths that
-miss setup down their ladder while hold keeps its margin, repairs setup by
-sizing and then by buffering, and repairs hold. It repairs antennas on the
+below the limit, with no margin on capacitance, steps each macro's clock
+delay cells until the macro leads its lane's registers by 0.35 to 0.55 ns,
+steps hold delay cells on paths that miss setup down their ladder while hold
+keeps its margin, repairs setup by sizing and then by buffering, and repairs
+hold. It repairs antennas on the
 changed nets' global routes before it routes them, and once more after the
 route where the routed wires still break the rule. While it routes, every
 routed net that it did not change is held as a special net whose shapes copy
@@ -413,9 +414,9 @@ estimate of signal and clock nets, and the cuts at sign-off's resistance. The
 platform's values had Metal5's capacitance at a third of the extracted value,
 each layer's resistance 1.4 to 5.8 times the extracted one, and the cuts at
 2 ohm. The clock-tree and global-route stages repair setup to 0.15 ns and hold
-to 0.10 ns, and the global-route stage repairs slew and capacitance to 10% below
-their limits; the ECO repairs
-setup to 0.11 ns and hold to 0.06 ns.
+to 0.10 ns. The global-route stage repairs slew to 20% below its limit, the
+ECO's margin, and capacitance to 10% below its limit. The ECO repairs setup to
+0.11 ns and hold to 0.06 ns.
 
 Release targets
 ---------------
@@ -445,7 +446,7 @@ measured figures. Release 1.2:
 Sizing
 ------
 
-``LANES`` (6 to 8, default 8) sets the lane count, the macro count and the
+``LANES`` (6 to 8, default 6) sets the lane count, the macro count and the
 throughput, ``LANES/4`` pixels per cycle. It is set after the first full-size
 placement, so that the placed cell count comes nearest 31,000.
 
