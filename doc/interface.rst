@@ -185,7 +185,9 @@ for bits [63:32]. Bits [1:0] of the address are ignored.
 SRAM accesses (high-half writes and low-half reads) hold ``apb_pready`` low
 until the core has made the access. This takes 4 to 6 wait states at ``clk``
 periods of 7.3 to 10 ns and ``apb_pclk`` periods of 25 to 50 ns, with and
-without row traffic, and 5 at the nominal periods. A weight write of either
+without row traffic, and 5 at the nominal periods. An SRAM access that
+follows the one before it with no idle ``apb_pclk`` cycle waits longer: 6 wait
+states at the nominal periods and 8 at a ``clk`` period of 10 ns. A weight write of either
 half needs ``apb_pstrb`` = 0xF. With other strobes it completes at once with
 ``apb_pslverr`` and changes nothing. An access of either half to a lane at or
 above ``LANES`` completes at once with ``apb_pslverr``, reads 0 and changes
@@ -364,8 +366,9 @@ display frames.
 If lock is lost during a sensor frame, the current row ends at once (its
 missing words become fillers), LOCKLOSS counts and the scheduler waits for
 lock and a new frame start. A cleared ENABLE stops the scheduler after the
-current row. The sensor frame then ends (BUSY 0, FRAME not counted), and the
-next rising ENABLE starts a new frame from row 0. BUSY reads 1 while a sensor
+current row. The sensor frame then ends (BUSY 0, FRAME not counted unless
+that row was LAST_ROW), and once ENABLE is set again the next frame start with
+lock begins a new sensor frame from row 0. BUSY reads 1 while a sensor
 frame is in progress.
 
 Resets
