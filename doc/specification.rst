@@ -128,7 +128,10 @@ transition is 0.8 ns on data nets and 0.4 ns on clock paths.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, one for each lane and
 for the APB register bank. Their test enable is ``scan_en``, so the shift
-clock always passes.
+clock always passes. The functional modes hold ``test_mode`` and ``scan_en`` at
+0. Shift and shift_fresh hold ``test_mode`` at 1 and leave ``scan_en`` free, so
+its paths to the scan flops and the clock gates are timed there against its
+20 ns budget.
 
 Resets
 ------
