@@ -48,6 +48,7 @@ module disp_track (
   logic hsync_q;
   logic de_q;
   logic line_start;
+  logic line_start_q;
   logic frame_begin;
   logic de_rise;
   logic de_fall;
@@ -295,22 +296,30 @@ module disp_track (
   // LOCK_LINES consistent periods hold one match fewer, because the first period of the run is
   // not compared. A mismatch still drops lock, so LOCK_LINES 1 also needs one match.
   logic       run_enough;
+  logic       run_broken;
+  logic       lock_kept;
   logic       locked_q;
 
   assign run_enough = (cfg_lock_lines == 4'd0) || ((run_q != 4'd0) && ({1'b0, run_q} + 5'd1 >= {1'b0, cfg_lock_lines}));
 
+  // A held lock ignores run_enough, because a rise of LOCK_LINES (a write or an APB reset) must only
+  // govern the next declaration. While locked, a run of zero just after a line start means a mismatch.
+  assign run_broken = line_start_q && (run_q == 4'd0) && (cfg_lock_lines != 4'd0);
+  assign lock_kept  = frame_match_q && (line_count_q == 2'd2) && !hsync_lost;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       locked_q <= 1'b0;
+    end else if (locked_q) begin
+      locked_q <= lock_kept && !run_broken;
     end else begin
-      locked_q <= frame_match_q && run_enough && (line_count_q == 2'd2) && !hsync_lost;
+      locked_q <= lock_kept && run_enough;
     end
   end
 
   // ACTIVE LINE PREDICTION
   // The flags are renewed in the cycle after a line or frame start, from registered bounds only, so no
   // adder sits in front of the compares. The window stays closed in that cycle.
-  logic        line_start_q;
   logic        frame_begin_q;
   logic        line_update;
   logic        any_active_q;
