@@ -52,6 +52,8 @@ module lms_lane #(
   logic [5:0]  hold_q;
   logic        row_pending_q;
   logic [7:0]  row_base_q;      // first word of the current row's band
+  logic        row_adapt_q;     // frame settings of the current row
+  logic [3:0]  row_step_q;
 
   // fetch pipeline and memory port
   logic [3:1]  fetch_valid_q;
@@ -641,11 +643,18 @@ module lms_lane #(
     end
   end
 
+  // A frame start can renew the settings shadow before the last columns of a row
+  // start, so each row takes its own copy at row_begin. The next row_begin follows
+  // the last word of this row on the stream, when every column of it has started.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_base_q <= 8'd0;
+      row_base_q  <= 8'd0;
+      row_adapt_q <= 1'b0;
+      row_step_q  <= 4'd4;
     end else if (row_begin) begin
-      row_base_q <= row_begin_addr;
+      row_base_q  <= row_begin_addr;
+      row_adapt_q <= frame_adapt;
+      row_step_q  <= frame_step;
     end
   end
 
@@ -802,8 +811,8 @@ module lms_lane #(
     end
 
     if (cur_follow_q || slow_go) begin
-      cur_adapt_q  <= frame_adapt;
-      cur_step_q   <= frame_step;
+      cur_adapt_q  <= row_adapt_q;
+      cur_step_q   <= row_step_q;
     end
   end
 
