@@ -28,7 +28,7 @@ module pix_out #(
 
   // Gather entries hold the words between the issue of their first column and
   // the arrival of their last pixel. The depths cover a lane latency of eight
-  // cycles after a dropped pair, and below eight lanes each entry holds pixels.
+  // cycles after a dropped pair.
   localparam int GATHER = (LANES == 8) ? 8 : 6;
 
   // The FIFO holds four words in five data registers. A free register loads
@@ -138,127 +138,79 @@ module pix_out #(
   assign gather_second = gather_step(gather_head_q);
 
   // PIXEL ARRIVAL
-  if (LANES == 8) begin : g_channel
+  // Each pixel is kept in its word's entry as it arrives, so the lanes of a
+  // word may deliver in different cycles.
+  logic [3:0]  have_q   [GATHER];
+  logic [63:0] pix_q    [GATHER];
+  logic [3:0]  hit      [GATHER];
+  logic [63:0] pix_now  [GATHER];
+  logic [63:0] word_pix [GATHER];       // word as the FIFO takes it
 
-    // Channel A (lanes 0 to 3) forms the even word of a pair and channel B
-    // (lanes 4 to 7) the odd word, each in its own register at the channel tap.
-    logic [63:0] word_a_q;
-    logic [63:0] word_b_q;
-    logic [5:0]  index_a_q;
-    logic [5:0]  index_b_q;
-    logic        valid_a_q;
-    logic        valid_b_q;
-    logic        whole_a;
-    logic        whole_b;
-    logic [GATHER-1:0] odd;
-
-    always_comb begin
-      whole_a = 1'b1;
-      whole_b = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        whole_a = whole_a & lane_pix_valid[k]
-                & (lane_pix_c[8*k+2 +: 6] == lane_pix_c[7:2])
-                & (lane_pix_c[8*k +: 2] == 2'(k));
-        whole_b = whole_b & lane_pix_valid[k + 4]
-                & (lane_pix_c[8*(k+4)+2 +: 6] == lane_pix_c[39:34])
-                & (lane_pix_c[8*(k+4) +: 2] == 2'(k));
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        valid_a_q <= 1'b0;
-        valid_b_q <= 1'b0;
-      end else begin
-        valid_a_q <= whole_a;
-        valid_b_q <= whole_b;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (whole_a) begin
-        word_a_q  <= lane_pix[63:0];
-        index_a_q <= lane_pix_c[7:2];
-      end
-      if (whole_b) begin
-        word_b_q  <= lane_pix[127:64];
-        index_b_q <= lane_pix_c[39:34];
-      end
-    end
-
-    for (genvar e = 0; e < GATHER; e++) begin : g_ready
-      assign odd[e]        = gather_index_q[e][0];
-      assign word_ready[e] = odd[e] ? (valid_b_q & (index_b_q == gather_index_q[e]))
-                                    : (valid_a_q & (index_a_q == gather_index_q[e]));
-    end
-
+  for (genvar e = 0; e < GATHER; e++) begin : g_entry
     for (genvar k = 0; k < 4; k++) begin : g_position
-      assign first_pix[16*k +: 16]  = |(head_select[k/2] & odd) ? word_b_q[16*k +: 16] : word_a_q[16*k +: 16];
-      assign second_pix[16*k +: 16] = |(second_select[k/2] & odd) ? word_b_q[16*k +: 16] : word_a_q[16*k +: 16];
-    end
+      logic [LANES-1:0] match;
+      logic [15:0]      value;
+      logic             arrive;
 
-  end else begin : g_gather
-
-    // Below eight lanes the word that a pixel completes is written to the
-    // FIFO in the same cycle, to keep the last word of a pair within the latency.
-    logic [3:0]  have_q   [GATHER];
-    logic [63:0] pix_q    [GATHER];
-    logic [3:0]  have_now [GATHER];
-    logic [3:0]  hit      [GATHER];
-    logic [63:0] pix_now  [GATHER];
-
-    for (genvar e = 0; e < GATHER; e++) begin : g_entry
-      for (genvar k = 0; k < 4; k++) begin : g_position
-        logic [LANES-1:0] match;
-        logic [15:0]      value;
-        logic             arrive;
-
-        for (genvar i = 0; i < LANES; i++) begin : g_lane
-          if (lane_feeds(i, k)) begin : g_feed
-            assign match[i] = lane_pix_valid[i]
-                            & (lane_pix_c[8*i+2 +: 6] == gather_index_q[e])
-                            & (lane_pix_c[8*i +: 2] == 2'(k));
-          end else begin : g_none
-            assign match[i] = 1'b0;
-          end
+      for (genvar i = 0; i < LANES; i++) begin : g_lane
+        if (lane_feeds(i, k)) begin : g_feed
+          assign match[i] = lane_pix_valid[i]
+                          & (lane_pix_c[8*i+2 +: 6] == gather_index_q[e])
+                          & (lane_pix_c[8*i +: 2] == 2'(k));
+        end else begin : g_none
+          assign match[i] = 1'b0;
         end
-
-        always_comb begin
-          value = '0;
-          for (int i = 0; i < LANES; i++) begin
-            value = value | ({16{match[i]}} & lane_pix[16*i +: 16]);
-          end
-        end
-
-        assign hit[e][k]              = |match;
-        assign arrive                 = hit[e][k] & entry_valid_q[e] & ~have_q[e][k];
-        assign have_now[e][k]         = have_q[e][k] | arrive;
-        assign pix_now[e][16*k +: 16] = arrive ? value : pix_q[e][16*k +: 16];
       end
 
-      // The pop takes the entry's valid, so readiness leaves it out.
+      always_comb begin
+        value = '0;
+        for (int i = 0; i < LANES; i++) begin
+          value = value | ({16{match[i]}} & lane_pix[16*i +: 16]);
+        end
+      end
+
+      assign hit[e][k]              = |match;
+      assign arrive                 = hit[e][k] & entry_valid_q[e] & ~have_q[e][k];
+      assign pix_now[e][16*k +: 16] = arrive ? value : pix_q[e][16*k +: 16];
+    end
+
+    // At eight lanes a word leaves from the entry registers, one cycle after
+    // its last pixel, so no lane path reaches the FIFO. Below eight lanes the
+    // word that a pixel completes is written to the FIFO in the same cycle,
+    // to keep the last word of a pair within the latency. The pop takes the
+    // entry's valid, so readiness leaves it out.
+    if (LANES == 8) begin : g_registered
+      assign word_ready[e] = &have_q[e];
+      assign word_pix[e]   = pix_q[e];
+    end else begin : g_forward
       assign word_ready[e] = &(have_q[e] | hit[e]);
+      assign word_pix[e]   = pix_now[e];
     end
+  end
 
-    always_comb begin
-      first_pix  = '0;
-      second_pix = '0;
+  always_comb begin
+    first_pix  = '0;
+    second_pix = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < GATHER; e++) begin
+        first_pix[16*k +: 16]  = first_pix[16*k +: 16] | ({16{head_select[k/2][e]}} & word_pix[e][16*k +: 16]);
+        second_pix[16*k +: 16] = second_pix[16*k +: 16] | ({16{second_select[k/2][e]}} & word_pix[e][16*k +: 16]);
+      end
+    end
+  end
+
+  // A free entry is cleared every cycle, so an allocated entry starts empty.
+  // A have bit loads only on a hit or while free, so that the lane paths end
+  // at its enable, as they do at the pixel registers.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < GATHER; e++) begin
       for (int k = 0; k < 4; k++) begin
-        for (int e = 0; e < GATHER; e++) begin
-          first_pix[16*k +: 16]  = first_pix[16*k +: 16] | ({16{head_select[k/2][e]}} & pix_now[e][16*k +: 16]);
-          second_pix[16*k +: 16] = second_pix[16*k +: 16] | ({16{second_select[k/2][e]}} & pix_now[e][16*k +: 16]);
+        if (hit[e][k] || !entry_valid_q[e]) begin
+          have_q[e][k] <= entry_valid_q[e];
         end
       end
+      pix_q[e] <= pix_now[e];
     end
-
-    // A free entry is cleared every cycle, so an allocated entry starts empty.
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < GATHER; e++) begin
-        have_q[e] <= entry_valid_q[e] ? have_now[e] : 4'd0;
-        pix_q[e]  <= pix_now[e];
-      end
-    end
-
   end
 
   // HEAD WORDS TO FIFO
