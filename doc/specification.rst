@@ -46,7 +46,9 @@ holds about 870 flops (the plan counted 420) for its operand, product,
 pending-update and write-back registers, and two 13x16 multipliers that map
 to about 1,000 XOR and XNOR cells each, because the library has no full-adder
 cell. Below eight lanes the column buffer (two pairs of 156 bits with their
-issue state) and the pixel gather add about 13,000 cells.
+issue state) and the pixel gather add about 13,000 cells. At eight lanes the
+pixel gather holds pixels too, so that the lanes of a word may deliver in
+different cycles, which adds about 400 flops to the count below.
 
 The size rule sets ``LANES`` (6 to 8) to the value whose placed count comes
 nearest 31,000 cells. Synthesis gave 78,890 cells at six lanes, 92,670 at
@@ -93,7 +95,7 @@ edge stage                                       place
 2    lane input register                         channel
 3, 4 residual products, two per cycle            lane
 5    sum, round, subtract, saturate: the pixel   lane
-6    word formed (word 0 channel A, word 1 B)    channel tap
+6    word complete in its gather entry           output unit
 7    FIFO write                                  output unit
 8    output register, ``pix_valid`` high         east edge
 9    word 0 transferred
@@ -221,8 +223,7 @@ lane product      7.30 / 1.1235 = 6.50 ns of unaged delay per stage, less
 
 On-chip variation costs about 0.17 ns for each nanosecond of clock path that a
 launch and a capture register do not share. Paths are kept inside one channel
-or spine region, each channel tap forms its own output word, and the lanes'
-copies of the settings sit at the taps.
+or spine region, and the lanes' copies of the settings sit at the taps.
 
 Floorplan
 ---------
