@@ -64,5 +64,5 @@ So the branch taps remove the long clock branch (clock-pin slew estimate 0.068 n
 against release_1_2_a, but the balanced tree reads 0.10 ns worse at the global-route estimate than
 release_1_2_a's, on a path into a far register of u_ref_dist whose branch clock is early. A release run of
 this flow from a fresh clone of 64c8e17 reached the same global-route figures (-0.19 / +0.05 ns, TNS -0.68) and
-the routed base, and was lost with its machine during the ECO round, before sign-off; no report of it was kept,
+the routed base, and ended with its session during the ECO round, before sign-off; none of its reports was kept,
 so it has no record and no row.
