@@ -1747,7 +1747,8 @@ module gienah_fpr_tb;
     end else if (sensor_active && scheduler_cur_row == sensor_last_row) begin
       count_add(C_FRAMES, 1, 1);
       sensor_active = 0;
-      sensor_idle_since = $realtime;
+      // A VSYNC rise after the edge that took the last beat starts the next frame.
+      sensor_idle_since = clk_rise_t;
     end else if (enable_off_sure($realtime)) begin
       sensor_active = 0;
       sensor_idle_since = $realtime;
@@ -1807,6 +1808,8 @@ module gienah_fpr_tb;
   int          option_early_pair = -1;
   int          option_burst_pair = -1;
   int          option_jitter = 0;
+  int          option_beat_times [$];   // beat k of the next row this many edges after S
+  int          option_end_gap = -1;     // last beat of the next row this many edges before a VSYNC rise
   int          scheduler_row_lost_ring = -1;
   longint      beat_edges [$];   // single beats with no row open, by clk edge
   longint      lost_hi_edge = 0;
@@ -1830,7 +1833,8 @@ module gienah_fpr_tb;
     afe_busy = 1;
     afe_ring = ring;
     afe_k = 0;
-    afe_start = cmd_edge + 1 + rnd_int(0, afe_delay_max);
+    // S, the edge that samples the strobe, is cmd_edge + 1, and a beat at S is extra.
+    afe_start = cmd_edge + 2 + rnd_int(0, afe_delay_max);
     for (int k = 0; k < 64; k++) afe_offset[k] = beat_spacing(k);
     for (int p = 0; p < 24; p++) begin
       pair_paced[ring][p] = 1;
@@ -1868,6 +1872,7 @@ module gienah_fpr_tb;
       end
       option_jitter--;
     end
+    if (option_beat_times.size() > 0 || option_end_gap >= 0) chosen_beats(ring, cmd_edge);
 
     // A short row ends by timeout inside vertical blanking.
     if (option_short > 0 && to_de > (sensor_timeout + 60 + guard_max($realtime)) * clk_period) begin
@@ -2684,8 +2689,8 @@ module gienah_fpr_tb;
     check_counters("early pairs");
 
     // jittered beats
-    // The AFE answers at the first edge after the strobe, so that a one-cycle
-    // gap brings the first pair to the lanes as early as it can come.
+    // The AFE answers at the first edge after S, so that a one-cycle gap
+    // brings the first pair to the lanes as early as it can come.
     afe_delay_max = 0;
     option_jitter = 96;
     wait_option("jitter", 400000.0);
@@ -3793,6 +3798,240 @@ module gienah_fpr_tb;
     check_counters("registers end", 1);
   endtask
 
+  // CHOSEN BEAT TIMES
+
+  // Beat times set by a test for the next row. At eight lanes a pair is
+  // dropped when its signal beat comes less than four cycles after that of
+  // the last kept pair. Below eight the column buffer decides, so every pair
+  // from the first one off the paced schedule may be dropped.
+  int chosen_drops = 0;
+
+  function automatic void chosen_beats(int ring, longint cmd_edge);
+    int kept = -1000;
+    bit on_time = 1;
+    longint vsync_edge;
+    if (option_beat_times.size() == 48) begin
+      afe_start = cmd_edge + 1 + option_beat_times[0];
+      for (int k = 0; k < 48; k++) afe_offset[k] = option_beat_times[k] - option_beat_times[0];
+      for (int p = 0; p < 24; p++) begin
+        on_time &= afe_offset[2 * p] == beat_spacing(2 * p) && afe_offset[2 * p + 1] == beat_spacing(2 * p + 1);
+        pair_paced[ring][p] = on_time;
+        if (lanes == 8) begin
+          pair_may_drop[ring][p] = afe_offset[2 * p + 1] - kept < 4;
+          if (pair_may_drop[ring][p]) chosen_drops++;
+          else kept = afe_offset[2 * p + 1];
+        end else pair_may_drop[ring][p] = !on_time;
+      end
+    end else if (option_beat_times.size() != 0) fail("bench: a chosen beat schedule needs 48 beats");
+    option_beat_times.delete();
+
+    if (option_end_gap >= 0) begin
+      vsync_edge = cycle + longint'($ceil((panel_vsync_time() - clk_rise_t) / clk_period));
+      afe_start = vsync_edge - option_end_gap - afe_offset[47];
+      if (afe_start <= cmd_edge + 1) fail("bench: the chosen end of the beats comes before the row command");
+    end
+    option_end_gap = -1;
+  endfunction
+
+  // TEST: FRAME SETTINGS
+
+  // Paced up to pair 21, then pair 22's signal beat 2 or 3 edges after pair
+  // 21's, which drops it at eight lanes, and pair 23's 2 or 3 edges later.
+  function automatic void late_tail(int gap22, int gap23);
+    option_beat_times.delete();
+    for (int k = 0; k < 44; k++) option_beat_times.push_back(1 + beat_spacing(k));
+    option_beat_times.push_back(option_beat_times[43] + 1);
+    option_beat_times.push_back(option_beat_times[43] + gap22);
+    option_beat_times.push_back(option_beat_times[45] + 1);
+    option_beat_times.push_back(option_beat_times[45] + gap23);
+  endfunction
+
+  // ADAPT 1 with STEP 2 to 4, then ADAPT 0 or ADAPT 1 with STEP 9, in turn.
+  function automatic logic [31:0] frame_ctrl(int n);
+    if (n % 2 == 0) return ctrl_value(1, 1, 2 + (n / 2) % 3, 8'h5A);
+    if ((n / 2) % 2 == 0) return ctrl_value(1, 0, 5, 8'h5A);
+    return ctrl_value(1, 1, 9, 8'h5A);
+  endfunction
+
+  // One row a sensor frame, with ADAPT and STEP changed for every frame. Its
+  // beats end a chosen number of edges before the next VSYNC rise, so that
+  // the next frame starts while the row's last columns still have updates to
+  // make. The words of the last two pairs are read back before the next
+  // row's beats, which judges each row on its own. The first row ends well
+  // clear of the frame start.
+  task automatic test_frame_settings();
+    int gaps [$] = '{60, 1, 2, 1, 3, 1, 2, 1, 4, 1, 2, 6, 10, 20, 35, 50};
+    logic [63:0] value;
+    bit err;
+    realtime seen;
+    bit ok;
+    power_up(1);
+    preload_band(0);
+    wait_locked(40000.0, seen);
+    // TIMEOUT 4000, since beat 0 waits most of a display frame
+    start_scan(0, 1, 2, 8'h5A, 4000);
+    for (int n = 0; n < gaps.size(); n++) begin
+      option_end_gap = gaps[n];
+      if (lanes == 8 && n > 0) late_tail(2 + (n / 2) % 2, 2 + (n / 4) % 2);
+      wait_strobe(40000.0, ok);
+      if (!ok) break;
+      if (option_end_gap >= 0 || option_beat_times.size() != 0) fail("bench: a row command came without its chosen beats");
+      safe_write(A_CTRL, frame_ctrl(n + 1));
+
+      // last two pairs of the row before, ahead of this row's beats
+      if (n > 0) for (int c = 176; c < 192; c++) weight_read(c % lanes, c / lanes, value, err, 1, 0, "last pairs of the row before");
+    end
+    wait_rows(1, 40000.0);
+    check_counters("frame settings");
+    finish_readback("frame settings readback");
+    if (lanes == 8 && drops_seen != chosen_drops) fail($sformatf("%0d pairs dropped, the beat times drop %0d", drops_seen, chosen_drops));
+    check_counters("frame settings end");
+  endtask
+
+  // TEST: HOST WRITE CANCELLING AN UPDATE
+
+  // Beat offsets from beat 0, which comes at S+2 in the failing case. At eight
+  // lanes pairs 4 and 6 are the first of eight dropped pairs.
+  localparam int CANCEL_OFFSETS [48] = '{0, 1, 2, 7, 8, 13, 14, 19, 20, 21, 22, 23, 24, 25, 27, 28, 29, 34, 37, 41, 43,
+                                         46, 51, 52, 54, 55, 56, 58, 59, 61, 63, 64, 65, 66, 67, 69, 71, 72, 77, 78, 79,
+                                         80, 87, 90, 91, 93, 94, 96};
+
+  localparam int CANCEL_PACED = 0;
+  localparam int CANCEL_QUIET = 1;
+  localparam int CANCEL_READ  = 2;
+  localparam int CANCEL_WRITE = 3;
+
+  int cancel_pair = -1;    // target pair, slot 3
+  int cancel_lane = -1;
+  int cancel_word = -1;
+  int cancel_ring = 0;
+  int cancel_old = 0;      // target pixels from the word before the write
+  int cancel_new = 0;      // target pixels from the written word
+  int cancel_setup [$];    // setup of each high-half write, in edges after the target's signal beat
+
+  // One row with a host access to lane l word a. The access is set up at the
+  // first apb_pclk falling edge after the clk edge at - 2 cycles from the
+  // target's signal beat. Beat 0 comes from S+1 to S+4, which also moves the
+  // phase of S against apb_pclk from row to row.
+  task automatic cancel_row(input int kind, input int l, input int a, input int at, output bit delivered);
+    logic [63:0] value = rnd_weights();
+    logic [63:0] read_value;
+    longint signal_edge;
+    longint limit;
+    int target;
+    int start = (kind == CANCEL_QUIET) ? 2 : rnd_int(1, 4);
+    bit ok;
+    bit err;
+    delivered = 1;
+    if (kind != CANCEL_PACED) for (int k = 0; k < 48; k++) option_beat_times.push_back(start + CANCEL_OFFSETS[k]);
+    wait_strobe(40000.0, ok);
+    if (!ok) return;
+    target = rows_done + 1;
+    cancel_ring = scheduler_cur_ring;
+    limit = cycle + 4 * sensor_timeout + 1200;
+    signal_edge = (cancel_pair < 0) ? 0 : afe_start + afe_offset[2 * cancel_pair + 1];
+
+    if (kind == CANCEL_WRITE) begin
+      wstage_write(l, a, value[31:0]);
+
+      // A column can start well after its signal beat here (it waits in the
+      // column buffer below eight lanes, or for its word read after a drop),
+      // so a write set up after the beat may still reach the lane's copy. The
+      // write is entered as pending from now on, and the score board keeps
+      // both outcomes.
+      host_pending[l][a] = 1;
+      host_value[l][a] = value;
+      host_before[l][a] = weight_model[l][a];
+      if (cycle > signal_edge + at - 2) fail("bench: the low-half write ends after the wanted setup of the high half");
+      wait_until_cycle(signal_edge + at - 2);
+      fork
+        wcommit_write(l, a, value[63:32], err);
+        begin
+          do begin
+            @(negedge apb_pclk);
+            #0.1;
+          end while (!(apb_psel && !apb_penable && apb_paddr == waddr(l, a, 1)));
+          if (l == cancel_lane && a == cancel_word) cancel_setup.push_back(int'(cycle + 1 - signal_edge));
+        end
+      join
+      if (err) fail($sformatf("weight write to lane %0d word %0d in a row with dropped pairs gives pslverr", l, a));
+    end else if (kind == CANCEL_READ) begin
+      wait_until_cycle(signal_edge + at - 2);
+      weight_read(l, a, read_value, err, 1, 0, "read in a row with dropped pairs");
+      if (err) fail("weight read in a row with dropped pairs gives pslverr");
+    end
+
+    // The stream check reports a stop after TIMEOUT plus 400 cycles.
+    while (rows_done < target && cycle < limit) @(negedge clk);
+    if (rows_done < target) begin
+      fail($sformatf("row %0d with a host %0s of lane %0d word %0d is not delivered", scheduler_cur_row,
+                     kind == CANCEL_WRITE ? "write" : "access", l, a));
+      delivered = 0;
+      return;
+    end
+    if (kind == CANCEL_WRITE && l == cancel_lane && a == cancel_word && !weight_ambiguous[l][a]) begin
+      if (weight_model[l][a] == value) cancel_old++;
+      else cancel_new++;
+    end
+  endtask
+
+  // Rows at LAST_ROW 31 on a panel without DE, so that they follow each other
+  // at once. A row with the beat times and no host access shows the dropped
+  // pairs, and slot 3 of the first kept pair after the first drop is the
+  // target (column 43 at eight lanes). A read of the target and a write to
+  // band 1 come first. Then host writes to the target word are swept across
+  // the start of its column, and writes go to random words of kept pairs.
+  task automatic test_cancel();
+    bit kept [24];
+    int first_drop = -1;
+    int column;
+    int last_at;
+    string setups = "";
+    realtime seen;
+    bit delivered = 1;
+    panel_active_lines = 0;
+    power_up(1);
+    preload_band(0);
+    wait_locked(40000.0, seen);
+    start_scan(31, 1, 7, 8'h2D);
+    last_at = (lanes == 8) ? 10 : 16;
+
+    cancel_row(CANCEL_PACED, 0, 0, 0, delivered);
+    cancel_row(CANCEL_PACED, 0, 0, 0, delivered);
+    if (delivered) cancel_row(CANCEL_QUIET, 0, 0, 0, delivered);
+    for (int p = 0; p < 24; p++) begin
+      kept[p] = !pair_dropped[cancel_ring][p];
+      if (!kept[p] && first_drop < 0) first_drop = p;
+      if (kept[p] && first_drop >= 0 && cancel_pair < 0) cancel_pair = p;
+    end
+    if (cancel_pair < 0) begin
+      fail("bench: the beat times drop no pair ahead of a kept one");
+      return;
+    end
+    column = 8 * cancel_pair + 3;
+    cancel_lane = column % lanes;
+    cancel_word = column / lanes;
+    note($sformatf("first dropped pair %0d, target column %0d in lane %0d word %0d", first_drop, column, cancel_lane, cancel_word));
+
+    if (delivered) cancel_row(CANCEL_READ, cancel_lane, cancel_word, 0, delivered);
+    if (delivered) cancel_row(CANCEL_WRITE, cancel_lane, cols + cancel_word, 0, delivered);
+    for (int at = -6; at <= last_at && delivered; at++) cancel_row(CANCEL_WRITE, cancel_lane, cancel_word, at, delivered);
+    for (int n = 0; n < 6 && delivered; n++) begin
+      do column = rnd_int(0, 191); while (!kept[column / 8]);
+      cancel_row(CANCEL_WRITE, column % lanes, column / lanes, rnd_int(-6, last_at), delivered);
+    end
+
+    foreach (cancel_setup[i]) setups = {setups, $sformatf(" %0d", cancel_setup[i])};
+    note($sformatf("writes to the target set up at%s edges from its signal beat", setups));
+    note($sformatf("target pixels: %0d from the word before the write, %0d from the written word", cancel_old, cancel_new));
+    if (!delivered) return;
+    if (cancel_old == 0 || cancel_new == 0) fail("bench: the writes to the target do not straddle the start of its column");
+    if (lanes == 8 && drops_seen != chosen_drops) fail($sformatf("%0d pairs dropped, the beat times drop %0d", drops_seen, chosen_drops));
+    check_counters("cancelled updates");
+    finish_readback("cancelled updates readback");
+    check_counters("cancelled updates end");
+  endtask
+
   // RUN CONTROL
 
   string test_name = "workload";
@@ -3901,8 +4140,24 @@ module gienah_fpr_tb;
 
   initial begin
     #1.0;
+    if (test_name == "frame_settings") begin
+      test_frame_settings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "cancel") begin
+      test_cancel();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
     if (!(test_name inside {"workload", "backpressure", "host", "display", "scheduler", "core_reset", "apb_reset",
-                            "reset_length", "registers"})) begin
+                            "reset_length", "registers", "frame_settings", "cancel"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
