@@ -45,7 +45,9 @@
       "+test=apb_reset",
       "+test=reset_length +seed=1",
       "+test=reset_length +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=row_edges",
+      "+test=relock"
     ]
   },
   "spec": "doc/specification.rst",

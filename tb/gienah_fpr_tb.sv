@@ -1830,7 +1830,8 @@ module gienah_fpr_tb;
     afe_busy = 1;
     afe_ring = ring;
     afe_k = 0;
-    afe_start = cmd_edge + 1 + rnd_int(0, afe_delay_max);
+    // cmd_edge + 1 samples the strobe, and a beat at or before that edge is extra.
+    afe_start = cmd_edge + 2 + rnd_int(0, afe_delay_max);
     for (int k = 0; k < 64; k++) afe_offset[k] = beat_spacing(k);
     for (int p = 0; p < 24; p++) begin
       pair_paced[ring][p] = 1;
@@ -3793,6 +3794,303 @@ module gienah_fpr_tb;
     check_counters("registers end", 1);
   endtask
 
+  // TEST: ROW EDGES
+
+  int edge_lag [2] = '{-1, -1};   // edges from a sink release to the next S, after a whole and a timed-out row
+
+  function automatic real frame_ns();
+    return panel_frame_lines * panel_line_clocks * panel_period;
+  endfunction
+
+  function automatic string edge_text(string base, int offset);
+    if (offset == 0) return base;
+    return (offset < 0) ? $sformatf("%s - %0d", base, -offset) : $sformatf("%s + %0d", base, offset);
+  endfunction
+
+  // Moves the 48th beat of the row just commanded to the given edge. A row
+  // whose 48th beat may come after its timeout may lose its last pair.
+  function automatic void last_beat_at(int ring, longint at_edge, bit may_end);
+    if (!afe_busy || afe_ring != ring || afe_k >= 47 || at_edge <= afe_start + afe_offset[46]) begin
+      fail($sformatf("bench: the 48th beat of row %0d can no longer be moved", row_number[ring]));
+      return;
+    end
+    afe_offset[47] = int'(at_edge - afe_start);
+    scheduler_row_end_edge = at_edge;
+    row_paced[ring] = 0;
+    row_modelled[ring] = 0;
+    pair_paced[ring][23] = 0;
+    if (may_end) begin
+      row_may_end[ring] = 1;
+      row_end_edge[ring] = at_edge;
+    end
+  endfunction
+
+  task automatic wait_row_out(input int serial, input real timeout_ns);
+    realtime t0 = $realtime;
+    while (out_row <= serial) begin
+      if ($realtime - t0 > timeout_ns) begin
+        fail($sformatf("row %0d is not delivered within %0.0f ns", row_number[serial % RING], timeout_ns));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // The window must stay open from the release until well past the next
+  // command, so no DE and no line start may come near it.
+  function automatic bit release_clear();
+    return window_sure_open() && panel_ns_to_next_de() > (guard_max($realtime) + WINDOW_LAG + 64) * clk_period
+           && panel_ns_to_next_hsync() > 64 * clk_period && $realtime - hsync_last_t > 16 * clk_period;
+  endfunction
+
+  // The last words of a row are held at the sink and released in an open
+  // window, so that the next command follows the release by a fixed number of
+  // edges. One beat is then placed at S + offset of that command, or none
+  // while that lag is calibrated. A short row sends 47 beats and times out,
+  // and the beat before the next command stands for its late 48th beat.
+  task automatic stray_beat(input int offset, input bit calibrate, input bit short_row);
+    bit ok;
+    int ring;
+    longint end_edge;
+    longint release_edge;
+    longint lag;
+    int held;
+    realtime t0;
+
+    // a row that is not the last of its sensor frame
+    for (int tries = 0; tries < 40; tries++) begin
+      if (short_row) begin
+        option_short = 47;
+        wait_option("short", 4 * frame_ns());
+      end else if (tries > 0 || !scheduler_row_open || !afe_busy || afe_k > 0) begin
+        wait_strobe(4 * frame_ns(), ok);
+      end
+      if (scheduler_row_open && afe_busy && afe_k == 0 && scheduler_cur_row < sensor_last_row
+          && afe_count == (short_row ? 47 : 48)) break;
+    end
+    if (!(scheduler_row_open && afe_busy && afe_k == 0 && scheduler_cur_row < sensor_last_row)) begin
+      fail("bench: no row suited a beat before the next command");
+      return;
+    end
+    ring = scheduler_cur_ring;
+    if (afe_start != row_cmd_edge[ring] + 2) fail("bench: beat 0 is not sampled at S + 1");
+
+    // hold once at most four words are still due
+    end_edge = afe_start + afe_offset[afe_total - 1];
+    wait_until_cycle(end_edge + 4);
+    @(posedge clk);
+    sink_force_low = 1;
+    sink_mode = 2;
+
+    // release in a long open window
+    if (short_row) end_edge = row_cmd_edge[ring] + 1 + sensor_timeout;
+    wait_until_cycle(end_edge + 24);
+    t0 = $realtime;
+    while (!release_clear()) begin
+      if ($realtime - t0 > 4 * frame_ns()) begin
+        fail("bench: no open window to release the sink in");
+        break;
+      end
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #(clk_period / 4.0);
+    release_edge = cycle + 1;
+    held = 48 - row_words[ring];
+    if (!calibrate) begin
+      if (edge_lag[short_row] + offset < 1) fail("bench: the beat before the command would come before the release");
+      else beat_edges.push_back(release_edge + edge_lag[short_row] + offset);
+    end
+    sink_force_low = 0;
+
+    wait_strobe(20000.0, ok);
+    sink_mode = 0;
+    if (!ok) return;
+    lag = row_cmd_edge[scheduler_cur_ring] + 1 - release_edge;
+    if (calibrate) begin
+      edge_lag[short_row] = int'(lag);
+      note($sformatf("after a %0s row, S follows the release of its last %0d words by %0d edges", short_row ? "timed-out" : "whole",
+                     held, lag));
+    end else if (lag != edge_lag[short_row]) begin
+      fail($sformatf("bench: S follows the sink release by %0d edges, not %0d, so the beat came at %s", lag,
+                     edge_lag[short_row], edge_text("S", int'(edge_lag[short_row] + offset - lag))));
+    end else begin
+      note($sformatf("row %0d: a single beat at %s", row_number[scheduler_cur_ring], edge_text("S", offset)));
+    end
+  endtask
+
+  // Rows whose 48th beat is sampled at S + TIMEOUT + offset. Up to an offset
+  // of -4 the row completes, from 0 on it times out, and in between either is
+  // legal when the counters follow the pixel stream: a row that times out
+  // sends its last pair as fillers and counts TIMEOUT, and its late beat
+  // counts as EXTRA.
+  task automatic timeout_edges(input int timeout, input int offsets [8]);
+    bit ok;
+    int ring;
+    int serial;
+    string outcome = "";
+    status_clear(32'h0000_0033);
+    start_scan(7, 1, 6, 8'h5C, timeout);
+    for (int n = 0; n < 8; n++) begin
+      do wait_strobe(4 * frame_ns(), ok); while (ok && !(sensor_last_row == 7 && scheduler_cur_row == n));
+      if (!ok) return;
+      if (sensor_timeout != timeout) fail($sformatf("bench: the sensor frame runs with TIMEOUT %0d", sensor_timeout));
+      ring = scheduler_cur_ring;
+      serial = row_head - 1;
+      if (afe_start != row_cmd_edge[ring] + 2) fail("bench: beat 0 is not sampled at S + 1");
+      last_beat_at(ring, row_cmd_edge[ring] + 1 + timeout + offsets[n], offsets[n] > -4);
+      wait_row_out(serial, 20000.0);
+      if (row_fillers[ring] == 2) begin
+        count_add(C_TIMEOUT, 1, 1);
+        count_add(C_EXTRA, 1, 1);
+        if (offsets[n] <= -4) fail($sformatf("row %0d times out with its 48th beat at %s, TIMEOUT %0d", row_number[ring],
+                                             edge_text("S + TIMEOUT", offsets[n]), timeout));
+      end else if (row_fillers[ring] == 0) begin
+        if (offsets[n] >= 0) fail($sformatf("row %0d completes with its 48th beat at %s, TIMEOUT %0d", row_number[ring],
+                                            edge_text("S + TIMEOUT", offsets[n]), timeout));
+      end else begin
+        fail($sformatf("row %0d sends %0d fillers with its 48th beat at %s, TIMEOUT %0d", row_number[ring],
+                       row_fillers[ring], edge_text("S + TIMEOUT", offsets[n]), timeout));
+      end
+      outcome = {outcome, $sformatf(" %0d:%0s", offsets[n], row_fillers[ring] == 0 ? "whole" : "timeout")};
+    end
+    note($sformatf("TIMEOUT %0d, 48th beat offset and outcome:%0s", timeout, outcome));
+    scan_stop();
+    check_counters($sformatf("48th beats near TIMEOUT %0d", timeout));
+  endtask
+
+  task automatic test_row_edges();
+    realtime seen;
+    bit ok;
+    int offsets [5] = '{-4, -3, -2, -1, 0};
+    power_up(1);
+    preload_band(0);
+    wait_locked(40000.0, seen);
+    afe_delay_max = 0;
+
+    // 48th beats around the timeout
+    timeout_edges(140, '{-3, -3, -4, -3, -3, -4, -3, -3});
+    timeout_edges(170, '{-3, -2, -4, -1, -3, 0, -2, -3});
+    timeout_edges(200, '{0, -3, -1, -4, -2, -3, 0, -3});
+
+    // single beats before a row command
+    start_scan(31, 1, 6, 8'h5B, 150);
+    wait_strobe(4 * frame_ns(), ok);
+    stray_beat(0, 1, 0);
+    foreach (offsets[i]) stray_beat(offsets[i], 0, 0);
+
+    // late 48th beat of a timed-out row just before the next command
+    stray_beat(0, 1, 1);
+    stray_beat(-1, 0, 1);
+    stray_beat(-2, 0, 1);
+    wait_rows(1, 20000.0);
+    scan_stop();
+    check_counters("single beats before a row command");
+    afe_delay_max = 3;
+    finish_readback("row edges readback");
+  endtask
+
+  // TEST: RELOCK
+
+  localparam logic [31:0] TRACK_LOCK_1  = 32'h0000_2110;   // GUARD 16, LOCK_LINES 1, TOL 2
+  localparam logic [31:0] TRACK_LOCK_15 = 32'h0000_2F10;
+
+  // Line at_line of a frame with no sensor frame running is stretched by 16
+  // panel clocks (19.5 clk cycles), beyond TOL, and the lock must drop. kk is
+  // the HSYNC rise that ends it, so it is taken once the line's own HSYNC has
+  // risen.
+  task automatic long_line(input int at_line, output int kk);
+    realtime seen;
+    realtime t0 = $realtime;
+    while (!(panel_line == at_line && panel_h > panel_hsync_clocks && !sensor_active && !scheduler_row_open)) begin
+      if ($realtime - t0 > 4 * frame_ns()) begin
+        fail("bench: no idle line to stretch");
+        break;
+      end
+      @(negedge clk);
+    end
+    lock_disturb();
+    kk = hsync_count + 1;
+    panel_stretch_clocks = 16;
+    wait_unlocked(2 * panel_line_clocks * panel_period + 1000.0, seen);
+  endtask
+
+  // Row 0 of the next sensor frame, with its 48th beat 300 cycles after S so
+  // that it is still open when a setting changed at its command reaches the
+  // core. After a long line the frame must start at the third HSYNC rise after
+  // it, with two matching periods in the run.
+  task automatic relock_row(input int kk, output int serial, output bit ok);
+    int ring;
+    wait_strobe(4 * frame_ns(), ok);
+    if (!ok) return;
+    ring = scheduler_cur_ring;
+    serial = row_head - 1;
+    if (scheduler_cur_row != 0 || (kk >= 0 && hsync_count != kk + 3)) begin
+      fail($sformatf("row %0d is commanded %0d HSYNC rises after the long line, expected row 0 after 3", scheduler_cur_row,
+                     hsync_count - kk));
+      ok = 0;
+    end
+    if (kk >= 0) sticky_event(S_LOCK, 1);
+    last_beat_at(ring, row_cmd_edge[ring] + 301, 0);
+  endtask
+
+  task automatic raise_lock_lines(input int kk, input string where);
+    logic [31:0] value;
+    int serial;
+    bit ok;
+    relock_row(kk, serial, ok);
+    if (!ok) return;
+    reg_write(A_TRACK, TRACK_LOCK_15);
+    wait_ns(1500.0);
+    reg_read(A_STATUS, value);
+    if (!value[16]) fail($sformatf("%s: LOCKED is clear", where));
+    wait_row_out(serial, 20000.0);
+
+    // row 1 may end the sensor frame while the counters are read
+    check_counters(where, 0);
+  endtask
+
+  task automatic test_relock();
+    realtime seen;
+    logic [31:0] value;
+    bit ok;
+    int kk;
+    int serial;
+    power_up(1);
+    preload_band(0);
+    reg_write(A_TRACK, TRACK_LOCK_1);
+    wait_locked(40000.0, seen);
+    start_scan(1, 1, 6, 8'h5D, 400);
+    wait_frames(2, 80000.0);
+
+    // steady panel
+    raise_lock_lines(-1, "LOCK_LINES 15 on a steady panel");
+    reg_write(A_TRACK, TRACK_LOCK_1);
+    wait_frames(1, 80000.0);
+
+    // four lines after a long line
+    long_line(8, kk);
+    raise_lock_lines(kk, "LOCK_LINES 15 written four lines after a long line");
+
+    // the new LOCK_LINES sets the next lock
+    long_line(5, kk);
+    lock_after_lines(kk, 15, "relock with LOCK_LINES 15");
+    reg_write(A_TRACK, TRACK_LOCK_1);
+    wait_frames(1, 80000.0);
+
+    // APB reset four lines after a long line
+    long_line(8, kk);
+    relock_row(kk, serial, ok);
+    if (ok) begin
+      apb_reset_pulse(min_reset_ns());
+      wait_row_out(serial, 20000.0);
+      reg_read(A_STATUS, value);
+      if (!value[16]) fail("APB reset four lines after a long line: LOCKED is clear");
+      check_counters("APB reset four lines after a long line");
+    end
+    finish_readback("relock readback");
+  endtask
+
   // RUN CONTROL
 
   string test_name = "workload";
@@ -3901,8 +4199,24 @@ module gienah_fpr_tb;
 
   initial begin
     #1.0;
+    if (test_name == "row_edges") begin
+      test_row_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "relock") begin
+      test_relock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
     if (!(test_name inside {"workload", "backpressure", "host", "display", "scheduler", "core_reset", "apb_reset",
-                            "reset_length", "registers"})) begin
+                            "reset_length", "registers", "row_edges", "relock"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
