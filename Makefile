@@ -7,7 +7,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/gienah_fpr.toml
 CHECK_OUT = build/check
 
-.PHONY: model-test unit-test bench function early ci signoff
+.PHONY: model-test unit-test bench bench-lanes8 function early ci signoff
 
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -18,6 +18,11 @@ unit-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
 
+# Every bench run at eight lanes, which sign-off does not build.
+bench-lanes8:
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | xargs -d '\n' bash tests/bench/run_lanes.sh 8
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/function
 
@@ -25,7 +30,7 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FPR_RESULTS)/3_3_place_gp.odb --out $(CHECK_OUT)/early
 
 ci:
-	bash scripts/ci.sh model-test unit-test function early
+	bash scripts/ci.sh model-test unit-test bench-lanes8 function early
 
 # The own checks run even where sign-off fails, and the target then fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.

@@ -46,8 +46,8 @@
       "+test=reset_length +seed=1",
       "+test=reset_length +seed=2",
       "+test=registers",
-      "+test=frame_settings",
-      "+test=cancel"
+      "+test=row_edges",
+      "+test=frame_settings"
     ]
   },
   "spec": "doc/specification.rst",
