@@ -2,8 +2,8 @@ Function checks
 ===============
 
 ``signoff run signoff/gienah_fpr.toml --only lock,design,bench,mutants,coverage``
-on the frozen RTL, at four points. Run function-4 is the one the README
-quotes.
+at five points. Run function-5, on the RTL with the five port mends, is the
+one the README quotes.
 
 ========== ======== ====== ================ ================ ===============
 run        commit   bench  mutants, all     mutants, control coverage
@@ -12,6 +12,7 @@ function-1 138c61b  pass   27 of 30         16 of 20         98.96%, 98.57%
 function-2 d888097  pass   24 of 30 (fail)  16 of 20         pass
 function-3 6938b04  pass   26 of 30         15 of 20         99.10%, 98.75%
 function-4 (below)  pass   27 of 30         15 of 20         99.11%, 98.75%
+function-5 282674a  pass   26 of 30         15 of 20         99.12%, 98.77%
 ========== ======== ====== ================ ================ ===============
 
 Coverage is lines, then branches. The lane restructure of d888097 added a
@@ -64,3 +65,14 @@ less the ``apb_regs`` one. One lead for ``upd_pending_q`` was not tried: a
 repeated write-back that slips between a new column's two update steps would
 write a word that mixes the new high half with the old low half for two
 cycles, which a host read in that gap could see.
+
+Run function-5 is the same command at 282674a, with the mends of the beat
+window, the row timeout, the held lock, the per-row ADAPT and STEP and the
+eight-lane pixel gather, and the bench's runs row_edges and frame_settings.
+Its survivors are the nine of function-4: the three ``~arrive_queue`` terms,
+``wn_valid_q``, ``grant_row``, ``protect_wn``, ``upd_pending_q`` and the
+``pix_out`` pop at ``out_index_q == 48``, for the reasons above. One more
+mutant of the draw was proved equivalent and one was set aside, so the bar of
+26 is met with none to spare. One mutant of the draw lies in a mended line
+(``run_q == 4'd0`` stuck at 1 in the tracker's ``run_broken``) and was caught;
+no survivor lies in a mended line.
