@@ -293,7 +293,9 @@ A row command is valid only in the cycle in which ``afe_row_strobe`` is high.
 ``afe_row_cmd[7:0]`` is the row index and ``afe_row_cmd[15:8]`` the drive
 code, and the command holds its value between strobes. Commands are issued
 only inside the predicted blanking windows of the panel. After each command
-the block expects the row's 48 beats, reset phase first. At six lanes the
+the block expects the row's 48 beats, reset phase first. Beat 0 is the first
+beat sampled after the edge that samples ``afe_row_strobe``, and a beat sampled
+at or before that edge counts as an extra beat. At six lanes the
 AFE must pace them so that beat ``k`` is sampled ``floor(16k / 6)`` cycles
 after beat 0 (gaps of 2, 3 and 3 cycles). Earlier beats can fill the column
 buffer and drop whole pairs. A row without its 48 beats ends after the
