@@ -500,6 +500,22 @@ ports:
   the netlist of run clean_pass: ``apb_prdata`` unknown on the first reads of
   0x8000 and 0x8004).
 
+Five later changes mend behaviour at the ports that broke the interface note,
+each found by a failing case and tested by the bench (runs ``row_edges`` and
+``frame_settings``):
+
+* beats are taken from the edge after the one at which the AFE samples
+  ``afe_row_strobe`` (``afe_if``), so an earlier beat is an extra beat;
+* a 48th beat taken in the timer's last cycle completes its row without a
+  timeout (``scan_sched``);
+* a declared lock is held until a changed line period or frame, or a lost
+  HSYNC, so a raised ``LOCK_LINES`` governs only the next declaration
+  (``disp_track``);
+* each lane latches ADAPT and STEP when its row begins (``lms_lane``), so the
+  last columns of a row never take the next frame's settings;
+* at eight lanes each pixel is kept in its word's gather entry as it arrives
+  (``pix_out``), so lanes of one word may deliver in different cycles.
+
 The outline for 53% utilization (cells and macros over the core) is a core of
 2,700 x 1,350 um (ratio 2.0) inside a die of 2,720.16 x 1,372.68 um, that is
 3,733,909 um2 of die area. It is derived from the placement of the frozen RTL
