@@ -70,6 +70,12 @@ modes = ["func", "func_fresh"]
 reason = "APB reset port, synchronized into apb_pclk and clk"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift", "shift_fresh"]
+reason = "test_mode bypasses both reset synchronizers, so in scan test the reset ports drive every register's reset directly; the tester holds them steady through shift and capture"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_req_q", "u_apb_regs.snap_req_q", "u_apb_regs.weight_req_q",
         "u_apb_regs.u_core.cfg_ack", "u_apb_regs.u_core.snap_ack", "u_apb_regs.u_core.weight_ack"]
