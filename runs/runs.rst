@@ -89,6 +89,12 @@ release_1_2_a, sign-off  ECO 1, sign-off  b4e462d    +0.068      0.00       +0.0
 eco_estimate, T22c       ECO 1, ECO est.  b4e462d    -0.08       -0.21      +0.06      n/a    n/a      n/a
 tap_reach T24, tree      clock tree       b4e462d    -0.24       -1.25      +0.08      n/a    n/a      2,120,400
 tap_reach T24            global route     b4e462d    -0.25       -1.72      +0.03      0      n/a      2,166,284
+tap_branch T25, tree     clock tree       b4e462d    -0.11       -0.26      +0.08      n/a    n/a      n/a
+tap_branch T25           global route     b4e462d    -0.19       -0.68      +0.05      0      n/a      n/a
+release_1_2_b, tree      clock tree       8c3427d    -0.21       -3.70      +0.09      n/a    n/a      2,125,498
+release_1_2_b, grt       global route     8c3427d    -0.31       -14.44     -0.14      0      n/a      2,183,055
+release_1_2_b, base      GDS              8c3427d    -0.26       -6.88      -0.26      0      0 (0)    n/a
+release_1_2_b, sign-off  ECO 1, sign-off  8c3427d    +0.026      0.00       +0.060     n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -149,4 +155,8 @@ gives sign-off's parasitics of the routed base as the ECO read them, and its DRC
 eco_estimate T22 ran the ECO round without its design_is_routed override on release_1_1's base (T22c to its
 end; the row gives the ECO's own estimate after its route), and T23 traced the nets that change before the
 route in release_1_2_a's round (no row). T24 ran the clock tree and global-route stages of dfcdfad's tap reach on
-release_1_2_a's placement (runs/release_1_2_a.rst).
+release_1_2_a's placement (runs/release_1_2_a.rst). T25 ran the clock tree and
+global-route stages of ff802e6's branch taps on release_1_2_a's placement (runs/tap_branch.rst). release_1_2_b ran
+``make signoff`` from a clean clone of 8c3427d, the RTL with the five port mends: its base row gives sign-off's
+parasitics of the routed base as the ECO read them, and its sign-off row sign-off's timing at 7a0f0c2 on the same
+databases (SIGNOFF FAIL on the shift modes' constraint limit; own checks fail on clock skew and the trunk rule).
