@@ -307,6 +307,12 @@ Open items
 The release 1.1 run's database is signed off (SIGNOFF PASS), with every own
 check passing. These items bear on integration:
 
+* Release 1.1's RTL has the five port defects that HEAD mends (specification,
+  RTL freeze), among them beats sampled at or before the strobe's sampling
+  edge taken as row beats, and at eight lanes a stream that can stop after a
+  cancelled update. HEAD's RTL has no signed-off layout yet
+  (runs/release_1_2_b.rst), so the views and figures here are release 1.1's.
+
 * Setup has 0.030 ns to spare at func slow aged inside the block, and hold
   0.028 ns at the fast corner, so the margins are thin. The paths lie inside
   the block, so the models' port arcs do not show them.
