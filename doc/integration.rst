@@ -252,8 +252,11 @@ Test
 ----
 
 ``test_mode`` is static, 0 in function and 1 for scan test. Scan shift runs
-at 40 ns on both clock ports with ``test_mode`` and ``scan_en`` high, and the
-clock gates pass the clock while ``scan_en`` is high. The chains were stitched
+at 40 ns on both clock ports, driven from one tester clock with the same edge
+times, with ``test_mode`` and ``scan_en`` high, and the clock gates pass the
+clock while ``scan_en`` is high. A capture cycle pulses ``clk`` or
+``apb_pclk``, never both: paths from one domain's registers into the other's
+are timed for setup at 40 ns and have no hold check in the shift modes. The chains were stitched
 by location after placement (release 1.1 run, whose placement equals release
 1.0's and closure_b's):
 

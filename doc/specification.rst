@@ -174,10 +174,14 @@ address and data, acknowledge with read data), and the status snapshot from
 the core to APB. The display inputs pass three-stage synchronizers. No scan
 chain ends on a synchronizer's first stage.
 
-Every crossing path is bounded by a ``set_max_delay`` of one core period with
-clock latency ignored, and its hold check is removed. The handshake makes the
-data stable for at least two cycles of the receiving clock before it is
-sampled, which the bound of 7.3 ns keeps true.
+In func and func_fresh every crossing path is bounded by a ``set_max_delay``
+of one core period with clock latency ignored, and its hold check is removed.
+The handshake makes the data stable for at least two cycles of the receiving
+clock before it is sampled, which the bound of 7.3 ns keeps true. In shift and
+shift_fresh the tester drives both clock ports with one shift clock, so paths
+between the domains have the setup check of the 40 ns period. Capture pulses
+one domain at a time, so a path from a register of one domain into the other
+has no hold check there; ``scan_en``'s paths into either domain keep theirs.
 
 Memories
 --------

@@ -85,10 +85,20 @@ set_max_delay 7.3 -ignore_clock_latency -from $fpr_async
 set_false_path -hold -from $fpr_async
 
 # CLOCK CROSSINGS
-# clk and apb_pclk are asynchronous. Every crossing goes through a toggle or request handshake behind sync_cell
-# stages, so each path is bounded by one core period and has no hold check.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-# The same bound applies from apb_pclk into the core.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+if {!$fpr_shift} {
+  # In func and func_fresh, clk and apb_pclk are asynchronous. Every crossing goes through a toggle or request
+  # handshake behind sync_cell stages, so each path is bounded by one core period and has no hold check.
+  set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+  # The same bound applies from apb_pclk into the core.
+  set_max_delay 7.3 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+} else {
+  # In shift and shift_fresh, the tester drives both clock ports with one 40 ns shift clock, so the two domains
+  # are one synchronous system: their paths have the setup check of that clock, scan_en's paths into the
+  # apb_pclk chain and the APB clock gate among them. Capture takes one domain at a time (integration notes,
+  # scan test), so a path from a register of one domain into the other has no hold check. scan_en's paths,
+  # which start at a port, keep theirs.
+  set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [all_registers -clock apb_pclk -clock_pins] -to [get_clocks clk]
+}

@@ -14,8 +14,3 @@ set_input_delay -min 0.0 {*}$fpr_core $fpr_core_inputs
 set_output_delay -max 20.0 {*}$fpr_core $fpr_core_outputs
 set_output_delay -min 0.0 {*}$fpr_core $fpr_core_outputs
 
-# SCAN ENABLE
-# scan_en, timed against clk, also reaches the apb_pclk chain and the APB register bank's clock gate, where the
-# crossing bound would give it 7.3 ns behind its 20 ns input delay. The tester runs both shift clocks at 40 ns,
-# so those paths get one shift period less the setup uncertainty from the clk edge, as the clk chains do.
-set_max_delay 39.78 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
