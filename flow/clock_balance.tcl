@@ -41,19 +41,37 @@ proc fpr::cells_named {pattern} {
 
 # Steps a lane's macro clock delay cells along the ladder until the macro's clock leads the lane's register
 # mean by low to high ns, running the command update after each step to bring the parasitics up to date.
+# One step can move the lead by more than the window (buf_2 to dlygate4sd1_1), and the global-route stage of
+# release_1_2_b stepped lane 0 back and forth twelve times across it. A step that crosses the window is
+# therefore the last, and where it left the lead farther from the window's middle it is taken back.
 # Returns the last lead and the number of steps.
 proc fpr::step_macro_lead {macro registers ladder low high update} {
   set lane [fpr::lane_of $macro]
   set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
   set cells [fpr::cells_named *macro_clock_${lane}_*]
+  set middle [expr {($low + $high) / 2.0}]
   set steps 0
+  set last 0
   while {$steps < 12} {
     set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
-    if {$lead >= $low && $lead <= $high || ![fpr::step_cell $cells $ladder [expr {$lead < $low ? -1 : 1}]]} {
+    if {$lead >= $low && $lead <= $high} {
+      break
+    }
+    set direction [expr {$lead < $low ? -1 : 1}]
+    if {$last != 0 && $direction != $last} {
+      if {abs($lead - $middle) > abs($previous - $middle) && [fpr::step_cell $cells $ladder $direction]} {
+        {*}$update
+        set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
+      }
+      break
+    }
+    if {![fpr::step_cell $cells $ladder $direction]} {
       break
     }
     {*}$update
     incr steps
+    set previous $lead
+    set last $direction
   }
   return [list $lead $steps]
 }

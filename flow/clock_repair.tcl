@@ -87,11 +87,14 @@ foreach entry $crowded {
 estimate_parasitics -placement
 
 # TREE BALANCE
-# The tree builder balances each tap's tree on its own, and the registers behind a lane clock gate sit a gate
-# and a deeper tree below the others. Each tap's ungated register tree therefore gets delay cells in front of
-# its root buffer until its mean arrival comes within 0.05 ns of the latest tree's mean. A delay cell drives
-# only that buffer's input, since one that drives the tree's first net is slow and breaks the clock slew
-# limit.
+# The tree builder balances each tree on its own, and the registers behind a lane clock gate sit a gate and a
+# deeper tree below their tap's, or below a branch tap's where the gate is far from its unit's tap. Each tap's
+# ungated register tree and each lane's gated tree therefore get delay cells in front of their root buffer or
+# clock gate until the tree's mean arrival comes within 0.05 ns of the latest tree's mean, and the global-route
+# stage steps those cells along a ladder. A delay cell drives only that buffer's or gate's clock input, since
+# one that drives the tree's first net is slow and breaks the clock slew limit. With cells on the taps alone,
+# release_1_2_b's gated trees on taps reached their registers 0.3 to 0.6 ns before the others at global route
+# and on sign-off's parasitics, and the register skew was 0.788 ns (limit 0.6).
 set trees [fpr::clock_trees]
 set latest 0.0
 dict for {name iterms} $trees {
@@ -101,20 +104,21 @@ dict for {name iterms} $trees {
   }
 }
 dict for {name iterms} $trees {
-  if {![string match clk_tap_* $name]} {
+  if {![string match clk_tap_* $name] && [fpr::core_gate $name] eq "NULL"} {
     continue
   }
+  set prefix [fpr::tree_delay_prefix $name]
   set before [fpr::mean_arrival $iterms]
   set stage 0
   while {$before ne "" && $latest - [fpr::mean_arrival $iterms] > 0.05 && $stage < 8} {
     set deficit [expr {$latest - [fpr::mean_arrival $iterms]}]
     set cell [expr {$deficit > 0.85 ? "sg13g2_dlygate4sd3_1" : $deficit > 0.6 ? "sg13g2_dlygate4sd2_1" :
                     $deficit > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
-    set driver [[fpr::driver_of [$block findNet $name]] getInst]
-    set box [$driver getBBox]
-    insert_buffer -buffer_cell $cell -load_pins [fpr::sta_pin [$driver findITerm A]] \
+    set input [fpr::tree_input $name]
+    set box [[$input getInst] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins [fpr::sta_pin $input] \
       -location [list [fpr::um [$box xMin]] [fpr::um [$box yMin]]] \
-      -buffer_name tree_delay_${name}_$stage -net_name tree_delay_${name}_${stage}_net
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_${stage}_net
     estimate_parasitics -placement
     incr stage
   }

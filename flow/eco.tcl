@@ -356,14 +356,22 @@ foreach net $held {
 }
 
 # MACRO CLOCK LEADS
-# Each macro's clock delay cells step along the macro ladder on sign-off's parasitics until the macro leads
-# its lane's registers by 0.35 to 0.55 ns, as at global route. On closure_a, lane 2's lead fell from 0.352 ns
-# at global route to 0.254 ns on the routed base.
+# A macro whose clock leads its lane's registers by less than 0.3 or more than 0.6 ns on sign-off's parasitics
+# has its clock delay cells stepped along the macro ladder until the lead lies in 0.35 to 0.55 ns, as at
+# global route. On closure_a, lane 2's lead fell from 0.352 ns at global route to 0.254 ns on the routed base.
+# A lead inside the window stays, since a stepped cell's nets lose their wires here and are routed again as
+# signal nets, off the trunk rule (release_1_2_b: two Metal2 segments on lane 0's macro clock after one step).
 if {$edits} {
   set registers [fpr::lane_registers]
   foreach macro [fpr::macros] {
-    lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {}] lead steps
-    puts [format "fpr: lane %d macro clock leads by %.3f ns after %d steps" [fpr::lane_of $macro] $lead $steps]
+    set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
+    set lane [fpr::lane_of $macro]
+    set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
+    set steps 0
+    if {$lead < 0.3 || $lead > 0.6} {
+      lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {}] lead steps
+    }
+    puts [format "fpr: lane %d macro clock leads by %.3f ns after %d steps" $lane $lead $steps]
   }
 }
 

@@ -351,6 +351,49 @@ proc fpr::mean_arrival {iterms} {
   return [expr {$counted ? $total / $counted : ""}]
 }
 
+# The clock gate that drives the gated net NAME, where that gate's clock comes from the clk port; NULL for a
+# tap's tree and for the APB register bank's gate.
+proc fpr::core_gate {name} {
+  set block [ord::get_db_block]
+  set driver [fpr::driver_of [$block findNet $name]]
+  if {![string match *dbITerm* $driver] || [[$driver getMTerm] getName] ne "GCLK"} {
+    return NULL
+  }
+  set gate [$driver getInst]
+  set port_net [[$block findBTerm clk] getNet]
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq [$port_net getName]} {
+      return $gate
+    }
+    set inst [fpr::output_inst $net]
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# The clock pin in front of which a tree's balancing cells go: the root buffer's input for a tap's tree, the
+# clock gate's clock input for a gated tree of the core clock.
+proc fpr::tree_input {name} {
+  set gate [fpr::core_gate $name]
+  if {$gate ne "NULL"} {
+    return [$gate findITerm CLK]
+  }
+  return [[[fpr::driver_of [[ord::get_db_block] findNet $name]] getInst] findITerm A]
+}
+
+# The first part of the names of a tree's balancing cells. A gated net's name holds brackets and a slash,
+# which instance names here leave out.
+proc fpr::tree_delay_prefix {name} {
+  if {[string match clk_tap_* $name]} {
+    return tree_delay_$name
+  }
+  return tree_delay_gate_[regsub -all {[^A-Za-z0-9]+} $name _]
+}
+
 # Each tap's ungated register tree and each gated tree, as its name and its register clock pins.
 proc fpr::clock_trees {} {
   set block [ord::get_db_block]

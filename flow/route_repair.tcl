@@ -31,12 +31,11 @@ detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # CLOCK BALANCE
-# The trees were balanced on placement estimates, which put the gated lane trees about 0.5 ns later than the
-# routed base of clean_pass had them, so the delay-padded tap trees came out late. After the repair and the
-# last global route, each tap tree's balancing cells step along the ladder below on global-route parasitics,
-# one cell and one step at a time, until its mean arrival lies within 0.05 ns of the latest gated tree's
-# mean. The macro clocks' delay cells step the same way until each lead lies in 0.35 to 0.55 ns. The macro
-# clocks' own driver is the only sg13g2_buf_4 among their cells, so it stays off their ladder.
+# The trees were balanced on placement estimates. After the repair and the last global route, the balancing
+# cells of each tap's tree and of each lane's gated tree step along the ladder below on global-route
+# parasitics, one cell and one step at a time, until the tree's mean arrival lies within 0.05 ns of the latest
+# gated tree's mean. The macro clocks' delay cells step the same way until each lead lies in 0.35 to 0.55 ns.
+# The macro clocks' own driver is the only sg13g2_buf_4 among their cells, so it stays off their ladder.
 estimate_parasitics -global_routing
 set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
@@ -52,14 +51,15 @@ dict for {name iterms} $trees {
   }
 }
 dict for {name iterms} $trees {
-  if {![string match clk_tap_* $name]} {
+  if {![string match clk_tap_* $name] && [fpr::core_gate $name] eq "NULL"} {
     continue
   }
   # A tap's cells leave out those of its branch taps (clk_tap_<tap>_far_<n>). insert_buffer appends a serial
   # number to each name (tree_delay_clk_tap_b_spine_regs_023721 for stage 0).
+  set prefix [fpr::tree_delay_prefix $name]
   set cells {}
-  foreach inst [fpr::cells_named tree_delay_${name}_*] {
-    if {![string match tree_delay_${name}_far_* [$inst getName]]} {
+  foreach inst [fpr::cells_named ${prefix}_*] {
+    if {![string match ${prefix}_far_* [$inst getName]]} {
       lappend cells $inst
     }
   }
