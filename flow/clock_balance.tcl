@@ -29,6 +29,25 @@ proc fpr::step_cell {cells ladder direction} {
   return 0
 }
 
+# Steps the lowest cell of a tree's balancing cells one step up the ladder. Returns that cell and its master
+# before the step, or an empty list where every cell is at the top.
+proc fpr::step_up {cells ladder} {
+  set lowest ""
+  foreach inst $cells {
+    set rank [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$rank >= 0 && $rank < [llength $ladder] - 1 && ($lowest eq "" || $rank < $lowest_rank)} {
+      set lowest $inst
+      set lowest_rank $rank
+    }
+  }
+  if {$lowest eq ""} {
+    return {}
+  }
+  set master [$lowest getMaster]
+  $lowest swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$lowest_rank + 1}]]]
+  return [list $lowest $master]
+}
+
 proc fpr::cells_named {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -32,56 +32,84 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 
 # CLOCK BALANCE
 # The trees were balanced on placement estimates. After the repair and the last global route, the balancing
-# cells of each tap's tree and of each lane's gated tree step along the ladder below on global-route
-# parasitics, one cell and one step at a time, until the tree's mean arrival lies within 0.05 ns of the latest
-# gated tree's mean. The macro clocks' delay cells step the same way until each lead lies in 0.35 to 0.55 ns.
-# The macro clocks' own driver is the only sg13g2_buf_4 among their cells, so it stays off their ladder.
+# cells of each tap's tree and of each lane's gated tree go on global-route parasitics: first every cell to
+# the bottom of the ladder below, which gives each tree the earliest mean arrival it can reach; the latest of
+# those is the target; then each tree's cells step up, one cell and one step at a time, until its mean lies
+# within 0.05 ns of the target, and a step that passes the target is kept only where it ends nearer. In trial
+# T26 (cells on the gated trees, target the latest gated tree as before) lane 4's gated tree, padded past the
+# others at the tree stage, set a target 0.16 to 0.19 ns above four gated trees that could not rise to it: two
+# had no cell, and the balance missed the cells of the other two, which sit in their clock gate's hierarchy.
+# A swap changes no wire, so the timer follows the steps without a new estimate. The macro clocks' delay cells
+# then step until each lead lies in 0.35 to 0.55 ns. The macro clocks' own driver is the only sg13g2_buf_4
+# among their cells, so it stays off their ladder.
 estimate_parasitics -global_routing
 set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
+set db [ord::get_db]
 
+# Each balanced tree's cells. A tap's cells leave out those of its branch taps (clk_tap_<tap>_far_<n>).
+# insert_buffer appends a serial number to each name (tree_delay_clk_tap_b_spine_regs_023721 for stage 0),
+# and puts a gated tree's cells in the hierarchy of its clock gate.
 set trees [fpr::clock_trees]
-set target 0.0
-dict for {name iterms} $trees {
-  if {![string match clk_tap_* $name]} {
-    set mean [fpr::mean_arrival $iterms]
-    if {$mean ne "" && $mean > $target} {
-      set target $mean
-    }
-  }
-}
+set balanced [dict create]
+set before [dict create]
 dict for {name iterms} $trees {
   if {![string match clk_tap_* $name] && [fpr::core_gate $name] eq "NULL"} {
     continue
   }
-  # A tap's cells leave out those of its branch taps (clk_tap_<tap>_far_<n>). insert_buffer appends a serial
-  # number to each name (tree_delay_clk_tap_b_spine_regs_023721 for stage 0).
   set prefix [fpr::tree_delay_prefix $name]
   set cells {}
-  foreach inst [fpr::cells_named ${prefix}_*] {
-    if {![string match ${prefix}_far_* [$inst getName]]} {
+  foreach inst [fpr::cells_named *${prefix}_*] {
+    if {![string match *${prefix}_far_* [$inst getName]]} {
       lappend cells $inst
     }
   }
-  set before [fpr::mean_arrival $iterms]
+  dict set balanced $name $cells
+  dict set before $name [fpr::mean_arrival $iterms]
+  foreach inst $cells {
+    $inst swapMaster [$db findMaster [lindex $ladder 0]]
+  }
+}
+set target 0.0
+dict for {name cells} $balanced {
+  set mean [fpr::mean_arrival [dict get $trees $name]]
+  if {$mean ne "" && $mean > $target} {
+    set target $mean
+    set target_tree $name
+  }
+}
+puts [format "fpr: balance target %.3f ns, the earliest that tree %s can reach" $target $target_tree]
+dict for {name cells} $balanced {
+  set iterms [dict get $trees $name]
   set steps 0
-  while {$before ne "" && $steps < 12} {
-    set error [expr {[fpr::mean_arrival $iterms] - $target}]
-    if {abs($error) <= 0.05 || ![fpr::step_cell $cells $ladder [expr {$error > 0 ? -1 : 1}]]} {
+  while {[fpr::mean_arrival $iterms] ne "" && $target - [fpr::mean_arrival $iterms] > 0.05 && $steps < 24} {
+    set mean [fpr::mean_arrival $iterms]
+    set stepped [fpr::step_up $cells $ladder]
+    if {$stepped eq ""} {
       break
     }
-    estimate_parasitics -global_routing
     incr steps
-  }
-  if {$before ne ""} {
     set after [fpr::mean_arrival $iterms]
-    puts [format "fpr: tree %s from %.3f to %.3f ns in %d steps, latest gated tree %.3f ns" \
-      $name $before $after $steps $target]
+    if {$after - $target > 0.05} {
+      if {$after - $target > $target - $mean} {
+        lassign $stepped inst master
+        $inst swapMaster $master
+        incr steps -1
+      }
+      break
+    }
+  }
+  set start [dict get $before $name]
+  if {$start ne ""} {
+    set after [fpr::mean_arrival $iterms]
+    puts [format "fpr: tree %s from %.3f to %.3f ns, %d steps above the ladder's bottom, target %.3f ns" \
+      $name $start $after $steps $target]
     if {abs($after - $target) > 0.05} {
-      utl::warn FLW 963 [format "tree %s ends %.3f ns from the latest gated tree" $name [expr {$after - $target}]]
+      utl::warn FLW 963 [format "tree %s ends %.3f ns from the balance target" $name [expr {$after - $target}]]
     }
   }
 }
+estimate_parasitics -global_routing
 
 set registers [fpr::lane_registers]
 foreach macro [fpr::macros] {
