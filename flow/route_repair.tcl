@@ -34,14 +34,11 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 # The trees were balanced on placement estimates. After the repair and the last global route, the balancing
 # cells of each tap's tree and of each lane's gated tree go on global-route parasitics: first every cell to
 # the bottom of the ladder below, which gives each tree the earliest mean arrival it can reach; the latest of
-# those is the target; then each tree's cells step up, one cell and one step at a time, until its mean lies
-# within 0.05 ns of the target, and a step that passes the target is kept only where it ends nearer. In trial
-# T26 (cells on the gated trees, target the latest gated tree as before) lane 4's gated tree, padded past the
-# others at the tree stage, set a target 0.16 to 0.19 ns above four gated trees that could not rise to it: two
-# had no cell, and the balance missed the cells of the other two, which sit in their clock gate's hierarchy.
-# A swap changes no wire, so the timer follows the steps without a new estimate. The macro clocks' delay cells
-# then step until each lead lies in 0.35 to 0.55 ns. The macro clocks' own driver is the only sg13g2_buf_4
-# among their cells, so it stays off their ladder.
+# those is the target. Then, pass by pass, every tree below the target steps one cell one step up, and the
+# parasitics are estimated again, until each tree lies within 0.05 ns of the target; a step that passes the
+# target is taken back where it left the tree farther from it. A swap leaves the swapped cell's nets without
+# their estimate until the next one: in run release_1_2_c's first global-route stage, which stepped without
+# new estimates, the trees came out 0.1 to 0.3 ns from where the steps had read them.
 estimate_parasitics -global_routing
 set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
@@ -70,6 +67,7 @@ dict for {name iterms} $trees {
     $inst swapMaster [$db findMaster [lindex $ladder 0]]
   }
 }
+estimate_parasitics -global_routing
 set target 0.0
 dict for {name cells} $balanced {
   set mean [fpr::mean_arrival [dict get $trees $name]]
@@ -79,43 +77,72 @@ dict for {name cells} $balanced {
   }
 }
 puts [format "fpr: balance target %.3f ns, the earliest that tree %s can reach" $target $target_tree]
-dict for {name cells} $balanced {
-  set iterms [dict get $trees $name]
-  set steps 0
-  while {[fpr::mean_arrival $iterms] ne "" && $target - [fpr::mean_arrival $iterms] > 0.05 && $steps < 24} {
-    set mean [fpr::mean_arrival $iterms]
-    set stepped [fpr::step_up $cells $ladder]
-    if {$stepped eq ""} {
-      break
-    }
-    incr steps
-    set after [fpr::mean_arrival $iterms]
-    if {$after - $target > 0.05} {
-      if {$after - $target > $target - $mean} {
-        lassign $stepped inst master
-        $inst swapMaster $master
-        incr steps -1
+set open [dict keys $balanced]
+set steps [dict create]
+set last [dict create]
+for {set pass 0} {$pass < 16 && [llength $open]} {incr pass} {
+  set still {}
+  foreach name $open {
+    set mean [fpr::mean_arrival [dict get $trees $name]]
+    if {$mean eq "" || $target - $mean <= 0.05} {
+      if {$mean ne "" && $mean - $target > 0.05 && [dict exists $last $name]} {
+        lassign [dict get $last $name] inst master before_mean
+        if {$mean - $target > $target - $before_mean} {
+          $inst swapMaster $master
+          dict incr steps $name -1
+        }
       }
-      break
+      continue
     }
+    set stepped [fpr::step_up [dict get $balanced $name] $ladder]
+    if {$stepped eq ""} {
+      continue
+    }
+    dict set last $name [list {*}$stepped $mean]
+    dict incr steps $name
+    lappend still $name
   }
+  set open $still
+  estimate_parasitics -global_routing
+}
+dict for {name cells} $balanced {
   set start [dict get $before $name]
   if {$start ne ""} {
-    set after [fpr::mean_arrival $iterms]
+    set after [fpr::mean_arrival [dict get $trees $name]]
+    set count [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0}]
     puts [format "fpr: tree %s from %.3f to %.3f ns, %d steps above the ladder's bottom, target %.3f ns" \
-      $name $start $after $steps $target]
+      $name $start $after $count $target]
     if {abs($after - $target) > 0.05} {
       utl::warn FLW 963 [format "tree %s ends %.3f ns from the balance target" $name [expr {$after - $target}]]
     }
   }
 }
-estimate_parasitics -global_routing
 
 set registers [fpr::lane_registers]
 foreach macro [fpr::macros] {
   set lane [fpr::lane_of $macro]
   set macro_pin [fpr::sta_pin [$macro findITerm A_CLK]]
   set cells [fpr::cells_named *macro_clock_${lane}_*]
+
+  # A lead that is too long with only the macro's driver in front of the macro has no cell on the ladder, so
+  # the driver joins the ladder at its bottom. In run release_1_2_c's first global-route stage, lane 1's gated
+  # tree rose 0.2 ns in the balance above and left a lead of 0.785 ns that no step could shorten.
+  set on_ladder 0
+  foreach inst $cells {
+    if {[lsearch -exact $::fpr::macro_ladder [[$inst getMaster] getName]] >= 0} {
+      incr on_ladder
+    }
+  }
+  set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
+  if {$lead > 0.55 && !$on_ladder} {
+    foreach inst $cells {
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+        $inst swapMaster [$db findMaster [lindex $::fpr::macro_ladder 0]]
+        puts "fpr: lane $lane macro clock driver [$inst getName] joins the ladder at [lindex $::fpr::macro_ladder 0]"
+      }
+    }
+    estimate_parasitics -global_routing
+  }
   lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {estimate_parasitics -global_routing}] \
     lead steps
 
