@@ -95,6 +95,11 @@ release_1_2_b, tree      clock tree       8c3427d    -0.21       -3.70      +0.0
 release_1_2_b, grt       global route     8c3427d    -0.31       -14.44     -0.14      0      n/a      2,183,055
 release_1_2_b, base      GDS              8c3427d    -0.26       -6.88      -0.26      0      0 (0)    n/a
 release_1_2_b, sign-off  ECO 1, sign-off  8c3427d    +0.026      0.00       +0.060     n/a    0        n/a
+release_1_2_c, tree      clock tree       8c3427d    -0.02       -0.04      +0.09      n/a    n/a      n/a
+release_1_2_c, grt 1     global route     8c3427d    -0.61       -24.44     -0.03      n/a    n/a      n/a
+release_1_2_c, grt       global route     8c3427d    -0.52       -18.22     -0.02      0      n/a      2,182,265
+release_1_2_c, base      GDS              8c3427d    -0.16       -3.54      -0.11      0      0 (0)    n/a
+release_1_2_c, sign-off  ECO 1, sign-off  8c3427d    -0.011      -0.02      +0.056     n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -159,4 +164,8 @@ release_1_2_a's placement (runs/release_1_2_a.rst). T25 ran the clock tree and
 global-route stages of ff802e6's branch taps on release_1_2_a's placement (runs/tap_branch.rst). release_1_2_b ran
 ``make signoff`` from a clean clone of 8c3427d, the RTL with the five port mends: its base row gives sign-off's
 parasitics of the routed base as the ECO read them, and its sign-off row sign-off's timing at 7a0f0c2 on the same
-databases (SIGNOFF FAIL on the shift modes' constraint limit; own checks fail on clock skew and the trunk rule).
+databases (SIGNOFF FAIL on the shift modes' constraint limit; own checks fail on clock skew and the trunk rule). release_1_2_c
+ran ``make signoff`` in a clean clone of 668c6d7 (gated trees balanced, shift modes timed as one synchronous
+system), whose first global-route stage (grt 1) was stopped and redone at db24a4b (runs/release_1_2_c.rst); its
+sign-off row is SIGNOFF FAIL on setup at one path pair and the slew of one net, with skew 0.330 ns, the trunk rule
+met and insertion 2.756 ns over the 2.7 ns limit.
