@@ -95,5 +95,8 @@ The floors come from the tree stage, which pads every tree to the latest tree on
 cell in front of every clock gate: trees with four or five cells cannot come down below them. The macro clocks
 needed no step in the ECO, so the ECO rerouted no trunk net, and the trunk report reads 0 off rule.
 
-A second ECO round (``make eco2`` in the same clone, cores 8 to 14) was started on this result at 19:51; it
-changes no clock cell, so it cannot mend the insertion.
+A second ECO round (``make eco2`` in the same clone, cores 8 to 14, 19:51 to 20:30) changed no clock cell, so it
+cannot mend the insertion. Its own extraction after the route read setup +0.09 ns and hold +0.06 ns, and the
+same two slew misses (``_268_/Y`` and ``_271_/A`` at 0.84 ns): its slew repair again left that net as it was,
+for a reason not traced. Sign-off's slack and electrical checks on it (``signoff run ... -D variant=eco2 --only
+slack,electrical``) had not ended when this record was written.
