@@ -99,4 +99,10 @@ A second ECO round (``make eco2`` in the same clone, cores 8 to 14, 19:51 to 20:
 cannot mend the insertion. Its own extraction after the route read setup +0.09 ns and hold +0.06 ns, and the
 same two slew misses (``_268_/Y`` and ``_271_/A`` at 0.84 ns): its slew repair again left that net as it was,
 for a reason not traced. Sign-off's slack and electrical checks on it (``signoff run ... -D variant=eco2 --only
-slack,electrical``) had not ended when this record was written.
+slack,electrical``, 20:31 to 20:40; no other check was run on it):
+
+.. code-block:: text
+
+   FAIL  electrical   slew: 2 pins over; worst _271_/A 0.8427 ns (at most 0.8), _268_/Y 0.8407 ns (each mode)
+   PASS  slack        60 of 60 items passed
+   figures: period_ns=7.3 setup_slack_ns=0.094156 hold_slack_ns=0.056294
