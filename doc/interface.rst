@@ -185,7 +185,8 @@ for bits [63:32]. Bits [1:0] of the address are ignored.
 SRAM accesses (high-half writes and low-half reads) hold ``apb_pready`` low
 until the core has made the access. This takes 4 to 6 wait states at ``clk``
 periods of 7.3 to 10 ns and ``apb_pclk`` periods of 25 to 50 ns, with and
-without row traffic, and 5 at the nominal periods. An SRAM access that
+without row traffic, and at the nominal periods 5 without row traffic and 5
+or 6 with it. An SRAM access that
 follows the one before it with no idle ``apb_pclk`` cycle waits longer: 6 wait
 states at the nominal periods and 8 at a ``clk`` period of 10 ns. A weight write of either
 half needs ``apb_pstrb`` = 0xF. With other strobes it completes at once with
