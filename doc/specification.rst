@@ -322,8 +322,8 @@ design only after the hold (run trunk_first). After each ECO round, a step of
 its own routes again every signal net that came closer to a trunk wire than
 twice the spacing, or that a marker of the round's route names, with every
 other net held in the same way. Release 1.1 ran three ECO rounds, each on the
-previous one's result and sign-off's parasitics of it; from release 1.2 one
-round runs, on a routed base that the stages before detailed routing repaired
+previous one's result and sign-off's parasitics of it; from release 1.2 two
+rounds run, on a routed base that the stages before detailed routing repaired
 to margin.
 
 Each register on ``clk`` joins a tap buffer of the trunk. Up to release 1.1
@@ -351,11 +351,16 @@ lead back into the window.
 The placement estimate puts the gated lane trees about 0.5 ns later than
 routing does (routed base of run clean_pass: gated trees at 1.9 to 2.0 ns
 mean, the delay-padded tap trees at 2.3 to 2.46 ns), so the balance is
-repeated on global-route parasitics. Each tap tree's balancing cells and each
-macro's delay cells are then stepped between a buffer and the three delay
-gates, one cell and one step at a time, until each tap tree's mean lies within
-0.05 ns of the latest gated tree's mean and each macro lead lies in 0.35 to
-0.55 ns. A lead that is still short with no delay cell left takes its driver
+repeated on global-route parasitics. When the tree is built, each tap's
+register tree and each lane's gated tree get delay cells in front of their
+root buffer or clock gate until their mean arrival lies within 0.05 ns of the
+latest tree's; a tree that close gets none. At global route every balancing
+cell first goes to a buffer, the bottom of a ladder of a buffer and the three
+delay gates; the latest mean arrival that a tree then has is the target, and
+the trees step up, one cell one step at a time with the parasitics estimated
+again after each pass, until each lies within 0.05 ns of it. Each macro's
+delay cells are stepped on a ladder of their own until each macro lead lies
+in 0.35 to 0.55 ns. A lead that is still short with no delay cell left takes its driver
 one clock stage up, past the balancing cells. This estimate takes the vias at
 20 ohm a cut, as the LEF and the extraction do, where the platform's estimate
 has 2 ohm. Tree means and leads are reported again after the last global
@@ -383,7 +388,9 @@ meets the rules of the first route.
 
 The ECO works on the routed database with sign-off's parasitics. In order,
 it repairs slew with new repeaters of ``sg13g2_buf_4`` or larger aiming 20%
-below the limit, with no margin on capacitance, steps each macro's clock
+below the limit, with no margin on capacitance, puts an ``sg13g2_buf_4``
+beside each logic gate whose output slew on sign-off's parasitics is still
+over 0.72 ns, steps each macro's clock
 delay cells until the macro leads its lane's registers by 0.35 to 0.55 ns,
 steps hold delay cells on paths that miss setup down their ladder while hold
 keeps its margin, repairs setup by sizing and then by buffering, and repairs

@@ -91,10 +91,13 @@ estimate_parasitics -placement
 # deeper tree below their tap's, or below a branch tap's where the gate is far from its unit's tap. Each tap's
 # ungated register tree and each lane's gated tree therefore get delay cells in front of their root buffer or
 # clock gate until the tree's mean arrival comes within 0.05 ns of the latest tree's mean, and the global-route
-# stage steps those cells along a ladder. A gated tree gets at least one, so that it can follow there. A delay cell drives only that buffer's or gate's clock input, since
+# stage steps those cells along a ladder. A delay cell drives only that buffer's or gate's clock input, since
 # one that drives the tree's first net is slow and breaks the clock slew limit. With cells on the taps alone,
 # release_1_2_b's gated trees on taps reached their registers 0.3 to 0.6 ns before the others at global route
-# and on sign-off's parasitics, and the register skew was 0.788 ns (limit 0.6).
+# and on sign-off's parasitics, and the register skew was 0.788 ns (limit 0.6). A tree within 0.05 ns of the
+# latest gets no cell: in release_1_2_c every gated tree got at least one, the two latest lanes' cell (0.14 ns
+# at this stage) made their trees the latest that the global-route balance could reach, every tree was
+# balanced to them, and the clock insertion delay at sign-off was 2.756 ns (limit 2.7).
 set trees [fpr::clock_trees]
 set latest 0.0
 dict for {name iterms} $trees {
@@ -108,10 +111,9 @@ dict for {name iterms} $trees {
     continue
   }
   set prefix [fpr::tree_delay_prefix $name]
-  set gated [expr {[fpr::core_gate $name] ne "NULL"}]
   set before [fpr::mean_arrival $iterms]
   set stage 0
-  while {$before ne "" && ($latest - [fpr::mean_arrival $iterms] > 0.05 || $gated && $stage == 0) && $stage < 8} {
+  while {$before ne "" && $latest - [fpr::mean_arrival $iterms] > 0.05 && $stage < 8} {
     set deficit [expr {$latest - [fpr::mean_arrival $iterms]}]
     set cell [expr {$deficit > 0.85 ? "sg13g2_dlygate4sd3_1" : $deficit > 0.6 ? "sg13g2_dlygate4sd2_1" :
                     $deficit > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]

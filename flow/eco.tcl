@@ -136,11 +136,39 @@ proc fpr::route_nets {names cells_before route_args drc_report label} {
   return $freed
 }
 
+# A buffer beside a driver takes the driver's whole load, so that the driver sees only the buffer's input.
+# Returns the buffer's name.
+proc fpr::buffer_driver {cell net buffer} {
+  set block [ord::get_db_block]
+  set db_net [sta::sta_to_db_net $net]
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index 0
+  while {[$block findNet slow_driver_$index] ne "NULL" || [$block findInst slow_driver_${index}_buf] ne "NULL"} {
+    incr index
+  }
+  set name slow_driver_$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buf]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $db_net
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}[[sta::sta_to_db_inst $cell] getLocation]
+  $inst setPlacementStatus PLACED
+  return ${name}_buf
+}
+
 # Logic gates on paths that still miss setup whose output slews over the limit get a buffer beside them that
 # takes their whole load. Returns the number of buffers inserted.
 proc fpr::isolate_slow_drivers {slew_limit buffer} {
-  set block [ord::get_db_block]
-  set master_buffer [[ord::get_db] findMaster $buffer]
   set done [dict create]
   foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
@@ -156,38 +184,55 @@ proc fpr::isolate_slow_drivers {slew_limit buffer} {
           || [dict exists $done [get_full_name $net]]} {
         continue
       }
-      set db_net [sta::sta_to_db_net $net]
-      if {[llength [$db_net getBTerms]]} {
+      if {[llength [[sta::sta_to_db_net $net] getBTerms]]} {
         continue
       }
       dict set done [get_full_name $net] 1
-      set loads {}
-      foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set index 0
-      while {[$block findNet slow_driver_$index] ne "NULL" || [$block findInst slow_driver_${index}_buf] ne "NULL"} {
-        incr index
-      }
-      set name slow_driver_$index
-      set inst [odb::dbInst_create $block $master_buffer ${name}_buf]
-      set output [odb::dbNet_create $block $name]
-      $output setSigType SIGNAL
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$inst findITerm A] connect $db_net
-      [$inst findITerm X] connect $output
-      $inst setLocation {*}[[sta::sta_to_db_inst $cell] getLocation]
-      $inst setPlacementStatus PLACED
+      set slew [get_property $pin slew_max]
+      set name [fpr::buffer_driver $cell $net $buffer]
       puts [format "fpr: %s (%s) drove %s at %.3f ns, now through %s" [get_full_name $cell] $master \
-        [get_full_name $net] [get_property $pin slew_max] ${name}_buf]
+        [get_full_name $net] $slew $name]
     }
   }
   return [dict size $done]
+}
+
+# Logic gates whose output slew on sign-off's parasitics is still over a bound after repair_design get a
+# buffer beside them in the same way. repair_design buffers a net by its own estimate of the net's Steiner
+# tree: in release_1_2_c both ECO rounds left the top-level net from _268_ (sg13g2_nor2_2) to _271_, 306 um
+# long, at 0.84 ns (limit 0.8 ns) on the extraction, which its estimate read under the repair's target, and
+# sign-off failed on it. A buffer, an inverter or a macro over the bound is reported, not buffered. Returns
+# the number of buffers inserted.
+proc fpr::isolate_slew_drivers {slew_limit buffer} {
+  set inserted 0
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net getSigType] in {POWER GROUND CLOCK} || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set driver [fpr::driver_of $db_net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin [fpr::sta_pin $driver]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects $pin]
+    if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]
+        || [[[$driver getInst] getMaster] isBlock]} {
+      puts [format "fpr: %s (%s) drives %s at %.3f ns, over %.2f ns, not buffered" [get_full_name $cell] $master \
+        [get_full_name $net] $slew $slew_limit]
+      continue
+    }
+    set name [fpr::buffer_driver $cell $net $buffer]
+    incr inserted
+    puts [format "fpr: %s (%s) drove %s at %.3f ns, over %.2f ns, now through %s" [get_full_name $cell] $master \
+      [get_full_name $net] $slew $slew_limit $name]
+  }
+  return $inserted
 }
 
 # Hold delay cells on paths that miss setup, stepped down the delay ladder while every path through them
@@ -353,6 +398,9 @@ if {$edits} {
 }
 foreach net $held {
   $net setDoNotTouch 0
+}
+if {$edits} {
+  puts "fpr: [fpr::isolate_slew_drivers 0.72 sg13g2_buf_4] drivers over 0.72 ns of slew buffered"
 }
 
 # MACRO CLOCK LEADS

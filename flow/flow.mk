@@ -145,8 +145,9 @@ $(FPR_STAMPS)/finish.done: $(FPR_STAMPS)/finish.hash $(FPR_STAMPS)/route.done
 # round's result, whose edits can push a path near the margin over it (release_1_1_b: +0.041 ns before the
 # second round, -0.043 ns after it; +0.030 ns after a third in trial T19). Release 1.1 signed off the third
 # round's files. From release 1.2 the stages before detailed routing repair to margin on calibrated
-# estimates, and sign-off reads the first round's files; the second and third rounds stay as targets of their
-# own (make eco2, make eco3) and are not part of make signoff.
+# estimates, and sign-off reads the second round's files: in release_1_2_c the first round's sizing left two
+# endpoints at -0.011 ns (its own estimate read -0.01 ns), and a second round on its extraction read +0.094 ns
+# at sign-off. The third round stays as a target of its own (make eco3) and is not part of make signoff.
 FPR_ECO_VARIANT ?= eco
 FPR_ECO2_VARIANT ?= eco2
 FPR_ECO3_VARIANT ?= eco3
@@ -164,7 +165,7 @@ FPR_ECO_FILES = flow/eco.tcl flow/eco_trunk_spacing.tcl flow/eco_routes.tcl flow
 eco: $(FPR_ECO_STAMPS)/eco.done
 eco2: $(FPR_ECO2_STAMPS)/eco.done
 eco3: $(FPR_ECO3_STAMPS)/eco.done
-final: eco
+final: eco2
 
 # One ECO round: $(1) is the variant whose final database it reads, $(2) its own variant.
 define FPR_ECO_ROUND

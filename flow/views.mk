@@ -3,7 +3,7 @@
 # with both corners loaded gives the fast model the slow clock-to-output.
 FPR_VIEWS ?= build/views
 FPR_VIEWS_WORK ?= $(FPR_VIEWS)_work
-FPR_FINAL ?= $(FPR_ECO_RESULTS)/6_final
+FPR_FINAL ?= $(FPR_ECO2_RESULTS)/6_final
 FPR_VIEW_THREADS ?= 8
 FPR_SLOW_LIBS = $(FPR_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FPR_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 FPR_FAST_LIBS = $(FPR_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FPR_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -12,7 +12,7 @@ FPR_VIEW = FPR_VIEW_ODB=$(FPR_FINAL).odb FPR_VIEW_DIR=$(FPR_VIEWS) FPR_VIEW_WORK
 FPR_TRUNK_REPORT ?= scripts/checks/trunk_report.py
 
 # FPR_FINAL and FPR_VIEWS_AFTER can point the views at another database, such as the one before the ECO.
-FPR_VIEWS_AFTER ?= $(FPR_ECO_STAMPS)/eco.done
+FPR_VIEWS_AFTER ?= $(FPR_ECO2_STAMPS)/eco.done
 
 .PHONY: views views-check
 

@@ -2,10 +2,10 @@ include = "signoff/gienah_fpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final files come from the ECO's one round. -D variant=base judges the routed database before the ECO,
-# and -D variant=eco2 or eco3 the result of a further round (make eco2, make eco3).
+# The final files come from the ECO's second round. -D variant=base judges the routed database before the
+# ECO, -D variant=eco the first round's result, and -D variant=eco3 that of a third round (make eco3).
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/gienah_fpr/base/1_2_yosys.v"
