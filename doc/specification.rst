@@ -358,7 +358,8 @@ latest tree's; a tree that close gets none. At global route every balancing
 cell first goes to a buffer, the bottom of a ladder of a buffer and the three
 delay gates; the latest mean arrival that a tree then has is the target, and
 the trees step up, one cell one step at a time with the parasitics estimated
-again after each pass, until each lies within 0.05 ns of it. Each macro's
+again after each pass, until each lies within 0.05 ns of it. A step that
+takes a tree more than 0.05 ns over the target is taken back. Each macro's
 delay cells are stepped on a ladder of their own until each macro lead lies
 in 0.35 to 0.55 ns. A lead that is still short with no delay cell left takes its driver
 one clock stage up, past the balancing cells. This estimate takes the vias at

@@ -35,10 +35,13 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 # cells of each tap's tree and of each lane's gated tree go on global-route parasitics: first every cell to
 # the bottom of the ladder below, which gives each tree the earliest mean arrival it can reach; the latest of
 # those is the target. Then, pass by pass, every tree below the target steps one cell one step up, and the
-# parasitics are estimated again, until each tree lies within 0.05 ns of the target; a step that passes the
-# target is taken back where it left the tree farther from it. A swap leaves the swapped cell's nets without
-# their estimate until the next one: in run release_1_2_c's first global-route stage, which stepped without
-# new estimates, the trees came out 0.1 to 0.3 ns from where the steps had read them.
+# parasitics are estimated again, until each tree lies within 0.05 ns of the target. A step that leaves a tree
+# more than 0.05 ns over the target is taken back, since the insertion delay has a limit and an early tree
+# only adds skew, which has room: when such a step stayed wherever it left the tree nearer the target, a
+# trial of the flow at b0fff4f on release_1_2_c's placement ended the branch tap clk_tap_a_east_far_14's tree
+# at 2.861 ns against a target of 2.669 ns. A swap leaves the swapped cell's nets without their estimate
+# until the next one: in run release_1_2_c's first global-route stage, which stepped without new estimates,
+# the trees came out 0.1 to 0.3 ns from where the steps had read them.
 estimate_parasitics -global_routing
 set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
@@ -86,11 +89,9 @@ for {set pass 0} {$pass < 16 && [llength $open]} {incr pass} {
     set mean [fpr::mean_arrival [dict get $trees $name]]
     if {$mean eq "" || $target - $mean <= 0.05} {
       if {$mean ne "" && $mean - $target > 0.05 && [dict exists $last $name]} {
-        lassign [dict get $last $name] inst master before_mean
-        if {$mean - $target > $target - $before_mean} {
-          $inst swapMaster $master
-          dict incr steps $name -1
-        }
+        lassign [dict get $last $name] inst master
+        $inst swapMaster $master
+        dict incr steps $name -1
       }
       continue
     }
