@@ -361,7 +361,8 @@ the trees step up, one cell one step at a time with the parasitics estimated
 again after each pass, until each lies within 0.05 ns of it. A step that
 takes a tree more than 0.05 ns over the target is taken back. Each macro's
 delay cells are stepped on a ladder of their own until each macro lead lies
-in 0.35 to 0.55 ns. A lead that is still short with no delay cell left takes its driver
+in 0.42 to 0.6 ns, since the leads fall 0.05 to 0.10 ns from there to the
+routed base. A lead that is still short with no delay cell left takes its driver
 one clock stage up, past the balancing cells. This estimate takes the vias at
 20 ohm a cut, as the LEF and the extraction do, where the platform's estimate
 has 2 ohm. Tree means and leads are reported again after the last global

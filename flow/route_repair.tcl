@@ -119,6 +119,12 @@ dict for {name cells} $balanced {
   }
 }
 
+# MACRO CLOCK LEADS
+# The window here is 0.42 to 0.6 ns, since the leads fall 0.05 to 0.10 ns from this estimate to sign-off's
+# parasitics on the routed base (trial of b0fff4f: lane 0 from 0.373 to under 0.29 ns, out of the 0.3 to
+# 0.6 ns that the own checks allow, with no delay cell left for the ECO to step).
+set lead_low 0.42
+set lead_high 0.6
 set registers [fpr::lane_registers]
 foreach macro [fpr::macros] {
   set lane [fpr::lane_of $macro]
@@ -135,7 +141,7 @@ foreach macro [fpr::macros] {
     }
   }
   set lead [expr {[fpr::mean_arrival [dict get $registers $lane]] - [fpr::clock_arrival $macro_pin]}]
-  if {$lead > 0.55 && !$on_ladder} {
+  if {$lead > $lead_high && !$on_ladder} {
     foreach inst $cells {
       if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
         $inst swapMaster [$db findMaster [lindex $::fpr::macro_ladder 0]]
@@ -144,8 +150,8 @@ foreach macro [fpr::macros] {
     }
     estimate_parasitics -global_routing
   }
-  lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder 0.35 0.55 {estimate_parasitics -global_routing}] \
-    lead steps
+  lassign [fpr::step_macro_lead $macro $registers $::fpr::macro_ladder $lead_low $lead_high \
+    {estimate_parasitics -global_routing}] lead steps
 
   # A lead that is still short with no delay cell left takes the macro's driver one clock stage up, past
   # the balancing cells, as the tree stage does.
@@ -155,7 +161,7 @@ foreach macro [fpr::macros] {
       set driver $inst
     }
   }
-  if {$lead < 0.35 && $driver ne ""} {
+  if {$lead < $lead_low && $driver ne ""} {
     set input [$driver findITerm A]
     set source [fpr::output_inst [$input getNet]]
     if {$source ne "NULL" && ![[$source getMaster] isSequential]} {
