@@ -8,11 +8,11 @@ specified in the interface note (Gienah-FPR interface), and the structure and
 budgets in the specification.
 
 Every figure below names the run it came from: the final database of the
-release 1.1 run (``make signoff`` from a clean checkout of commit cbeb65c,
-after three ECO rounds), which signed off with SIGNOFF PASS and passed every
-own check, the clock trunk rule among them, and the read-back of its views
-(runs release_1_1, views_readback). Where a figure comes from release 1.0
-(commit 313802a), it says so.
+release 1.2 run (``make signoff`` from a clean checkout, its flow at commit
+e3dba1e, after two ECO rounds), which signed off with SIGNOFF PASS and passed
+every own check, the clock trunk rule among them, and the read-back of its
+views (run release_1_2). Where a figure comes from an earlier release, it
+says so.
 
 Hand-off views
 --------------
@@ -123,8 +123,8 @@ The specification allows a static drop of 3% per rail. The block's own limit
 is the whole 3%, measured from its TopMetal1 pins to the cells. The
 drops of the chip grid and of the block add, so the chip budget must hold the
 chip grid's drop to the straps plus the block's share. On the workload test
-of the release 1.1 run the block drew 73.08 mW at the typical corner, and its
-own static drop was 3.40 mV (0.28%) on ``VDD`` and 1.61 mV (0.13%) on
+of the release 1.2 run the block drew 76.32 mW at the typical corner, and its
+own static drop was 1.76 mV (0.15%) on ``VDD`` and 2.31 mV (0.19%) on
 ``VSS``, which leaves most of its share unused.
 
 Clocks and insertion delay
@@ -150,22 +150,21 @@ register arrival as their clock tree path arcs.
 
 ============ ================== ================== ================
 corner       mean arrival,      earliest register  latest register
-             release 1.1        (model)            (model)
+             release 1.2        (model)            (model)
 ============ ================== ================== ================
-slow, aged   1.854 ns           1.385 ns           1.997 ns
-slow, fresh  1.795 ns           1.298 ns           1.871 ns
-fast, fresh  0.818 ns           0.586 ns           0.866 ns
+slow, aged   2.310 ns           1.857 ns           2.585 ns
+slow, fresh  2.236 ns           1.741 ns           2.420 ns
+fast, fresh  1.012 ns           0.794 ns           1.101 ns
 ============ ================== ================== ================
 
-The mean arrivals come from the sign-off report of the release 1.1 run's final
-database and lie midway between the early and late arrival with the OCV
-derates. The model figures come from the read-back of that run's views and
-carry no OCV derate. The flat read-back of the views measured the same three
-mean arrivals and sign-off's setup slack (+0.030 ns at slow aged).
-``apb_pclk`` arrives at 0.914 ns (slow, aged) and 0.402 ns (fast, fresh) on
-the mean. Release 1.0's mean ``clk`` arrivals were 1.865, 1.806 and 0.819 ns:
-the trunk on Metal4 and Metal5 moved them by 0.011 ns or less, with the same
-clock tree.
+The mean arrivals come from the flat read-back of the release 1.2 run's views,
+which also measured sign-off's setup slack (+0.073 ns at slow aged). The
+model figures come from the same read-back and carry no OCV derate.
+``apb_pclk`` arrives at 0.915 ns (slow, aged) and 0.399 ns (fast, fresh) on
+the mean. Release 1.1's mean ``clk`` arrivals were 1.854, 1.795 and 0.818 ns:
+from release 1.2 every tap's and lane's tree is padded to the latest one and
+the registers of a unit share their unit's tap, which puts the mean later and
+the spread inside the 0.6 ns skew limit.
 
 Port budgets
 ------------
@@ -257,24 +256,23 @@ times, with ``test_mode`` and ``scan_en`` high, and the clock gates pass the
 clock while ``scan_en`` is high. A capture cycle pulses ``clk`` or
 ``apb_pclk``, never both: paths from one domain's registers into the other's
 are timed for setup at 40 ns and have no hold check in the shift modes. The chains were stitched
-by location after placement (release 1.1 run, whose placement equals release
-1.0's and closure_b's):
+by location after placement (release 1.2 run):
 
 ===== ============ ======
 chain clock        flops
 ===== ============ ======
-0     ``clk``      1,401
-1     ``clk``      1,400
-2     ``clk``      1,401
-3     ``clk``      1,401
-4     ``clk``      1,401
-5     ``clk``      1,400
-6     ``clk``      1,401
+0     ``clk``      1,405
+1     ``clk``      1,406
+2     ``clk``      1,405
+3     ``clk``      1,405
+4     ``clk``      1,405
+5     ``clk``      1,406
+6     ``clk``      1,405
 7     ``apb_pclk`` 474
 ===== ============ ======
 
-A full load therefore takes 1,401 shift cycles (56 us at 40 ns). No chain
-mixes clocks, and the scan shift simulation on the final netlist of the release 1.1
+A full load therefore takes 1,406 shift cycles (56 us at 40 ns). No chain
+mixes clocks, and the scan shift simulation on the final netlist of the release 1.2
 run passed through all eight chains.
 
 Pixel stream and row commands
@@ -307,19 +305,16 @@ TIMEOUT setting, and the missing words become fillers.
 Open items
 ----------
 
-The release 1.1 run's database is signed off (SIGNOFF PASS), with every own
+The release 1.2 run's database is signed off (SIGNOFF PASS), with every own
 check passing. These items bear on integration:
 
-* Release 1.1's RTL has the five port defects that HEAD mends (specification,
-  RTL freeze), among them beats sampled at or before the strobe's sampling
-  edge taken as row beats, and at eight lanes a stream that can stop after a
-  cancelled update. HEAD's RTL has no signed-off layout yet
-  (runs/release_1_2_b.rst), so the views and figures here are release 1.1's.
-
-* Setup has 0.030 ns to spare at func slow aged inside the block, and hold
-  0.028 ns at the fast corner, so the margins are thin. The paths lie inside
-  the block, so the models' port arcs do not show them.
+* Release 1.1's views carry the RTL with the five port defects that release
+  1.2 mends (specification, RTL freeze), among them beats sampled at or before
+  the strobe's sampling edge taken as row beats, and at eight lanes a stream
+  that can stop after a cancelled update. Use release 1.2's views.
+* Setup has 0.073 ns to spare at func slow aged inside the block, and hold
+  0.061 ns at the fast corner. The paths lie inside the block, so the
+  models' port arcs do not show them.
 * The clock trunk report among the views (``gienah_fpr_trunk.rpt``) lists
-  457 trunk nets, 4,407 segments and 5,882 minimum-area patches, with 0 off
-  the rule in layer, width or spacing. Release 1.0's views had 850 segments
-  on Metal2 and Metal3 off the rule; they are replaced by these.
+  578 trunk nets, 4,893 segments and 6,656 minimum-area patches, with 0 off
+  the rule in layer, width or spacing.

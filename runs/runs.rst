@@ -100,6 +100,12 @@ release_1_2_c, grt 1     global route     8c3427d    -0.61       -24.44     -0.0
 release_1_2_c, grt       global route     8c3427d    -0.52       -18.22     -0.02      0      n/a      2,182,265
 release_1_2_c, base      GDS              8c3427d    -0.16       -3.54      -0.11      0      0 (0)    n/a
 release_1_2_c, sign-off  ECO 1, sign-off  8c3427d    -0.011      -0.02      +0.056     n/a    0        n/a
+T27, grt                 global route     8c3427d    -0.24       -6.61      -0.06      0      n/a      n/a
+T27, sign-off            ECO 2, sign-off  8c3427d    +0.069      0.00       +0.061     n/a    0        n/a
+release_1_2, tree        clock tree       8c3427d    -0.09       -0.10      +0.09      n/a    n/a      n/a
+release_1_2, grt         global route     8c3427d    -0.24       -6.61      -0.02      0      n/a      2,181,962
+release_1_2, base        GDS              8c3427d    -0.22       -3.26      -0.08      0      0 (0)    n/a
+release_1_2, sign-off    ECO 2, sign-off  8c3427d    +0.073      0.00       +0.061     n/a    0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -168,4 +174,8 @@ databases (SIGNOFF FAIL on the shift modes' constraint limit; own checks fail on
 ran ``make signoff`` in a clean clone of 668c6d7 (gated trees balanced, shift modes timed as one synchronous
 system), whose first global-route stage (grt 1) was stopped and redone at db24a4b (runs/release_1_2_c.rst); its
 sign-off row is SIGNOFF FAIL on setup at one path pair and the slew of one net, with skew 0.330 ns, the trunk rule
-met and insertion 2.756 ns over the 2.7 ns limit.
+met and insertion 2.756 ns over the 2.7 ns limit. T27 ran
+the clock tree stage and all after it of b0fff4f on release_1_2_c's placement (not a clean run); its sign-off row
+passed every check but the record comparison, and every own check. release_1_2 ran ``make signoff`` in a clean
+clone of b0fff4f whose global-route stage was redone at b02fcbd and at e3dba1e (runs/release_1_2.rst); its
+sign-off row is SIGNOFF PASS with every own check passing, the release 1.2.
