@@ -70,6 +70,17 @@ Sign-off
 Setup is +0.073 ns at func slow aged and hold +0.061 ns. The slew of every net is under 0.8 ns. Total wire
 5,360,650 um, cell area 1,636,610 um2.
 
+``signoff run signoff/gienah_fpr.toml --release --out build/signoff/release`` ran afterwards in the same clone,
+at ebf84c2, on cores 0 to 7 (06:50 to 07:15):
+
+.. code-block:: text
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS gienah_fpr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its report gives ``release: true``. The tag release-1.2 marks ebf84c2.
+
 Own checks
 ----------
 
