@@ -1433,9 +1433,11 @@ module gienah_fpr_tb;
   // Arrival of each word at the output FIFO, in edges after beat 0 of a row
   // on the paced schedule. It is taken from such a row whose words never
   // waited: a word arrives two edges before its transfer, because the output
-  // register takes it from the FIFO one edge after it arrives.
+  // register takes it from the FIFO one edge after it arrives. The edge of
+  // each word's transfer in that row is kept as well.
   int      arrive_offset [48];
   int      arrive_early [48];
+  int      leave_offset [48];
   bit      arrive_known = 0;
   bit      row_paced [RING];
   bit      row_modelled [RING];
@@ -1526,11 +1528,13 @@ module gienah_fpr_tb;
   function automatic void fifo_calibrate(int ring);
     int offset [48];
     int early [48];
+    int leave [48];
     bit same = 1;
     if (!row_paced[ring] || row_may_end[ring] || row_cut[ring] || row_dropped[ring] || row_fillers[ring] != 0) return;
     if (ready_low_edge >= row_cmd_edge[ring]) return;
     for (int w = 0; w < 48; w++) begin
-      offset[w] = int'(row_transfer[ring][w] - row_afe_start[ring]) - 2;
+      leave[w] = int'(row_transfer[ring][w] - row_afe_start[ring]);
+      offset[w] = leave[w] - 2;
       early[w] = offset[w];
       if (w > 0 && row_transfer[ring][w] < row_transfer[ring][w - 1] + 2) begin
         if (row_transfer[ring][w] != row_transfer[ring][w - 1] + 1) return;
@@ -1543,13 +1547,14 @@ module gienah_fpr_tb;
       end
     end
     if (arrive_known) begin
-      for (int w = 0; w < 48; w++) same &= (offset[w] == arrive_offset[w]) && (early[w] == arrive_early[w]);
+      for (int w = 0; w < 48; w++) same &= (offset[w] == arrive_offset[w]) && (early[w] == arrive_early[w]) && (leave[w] == leave_offset[w]);
       if (same) return;
       note($sformatf("row %0d: paced words reach the output FIFO on a new schedule", row_number[ring]));
     end
     for (int w = 0; w < 48; w++) begin
       arrive_offset[w] = offset[w];
       arrive_early[w] = early[w];
+      leave_offset[w] = leave[w];
     end
     arrive_known = 1;
   endfunction
@@ -2053,13 +2058,16 @@ module gienah_fpr_tb;
 
   // Transfers up to the third edge after rst_n falls are whole, and none
   // follows. With pix_ready high, a modelled row cut by the reset has
-  // delivered exactly the words due by that edge.
+  // delivered exactly the words whose transfer edge in the profile is not
+  // later than that edge. The transfer edge, not the arrival, decides: with
+  // eight lanes the second word of a pair leaves three edges after it
+  // arrives.
   function automatic void cut_row_check(int ring);
     int due = 0;
     if (row_words[ring] >= 48) return;
     cut_rows++;
     if (!row_exact(ring) || ready_low_edge >= row_cmd_edge[ring]) return;
-    for (int w = 0; w < 48; w++) if (row_afe_start[ring] + arrive_offset[w] + 2 <= core_fall_cycle + 3) due++;
+    for (int w = 0; w < 48; w++) if (row_afe_start[ring] + leave_offset[w] <= core_fall_cycle + 3) due++;
     cut_rows_predicted++;
     if (row_words[ring] != due)
       fail($sformatf("row %0d cut by a core reset delivers %0d words, %0d were due by the third edge after rst_n fell",
@@ -3308,6 +3316,7 @@ module gienah_fpr_tb;
   endtask
 
   task automatic test_core_reset();
+    int row_end_resets = 0;
     realtime seen;
     bit ok;
     bit err;
@@ -3426,12 +3435,30 @@ module gienah_fpr_tb;
       resolve_ambiguous($sformatf("reset at offset %0d", k));
       wait_rows(1, 120000.0);
     end
+    // reset swept over the end of a row: the clearing edge from 1 to 12 edges
+    // after the last beat, so that it meets the row-end marker of the row
+    // (registered 2 edges after the last beat at eight lanes and 7 below, in
+    // the RTL as it stands) and the transfers of its last words; a marker kept
+    // through the reset would close an empty row and send fillers with no row
+    // outstanding
+    for (int k = 0; k < 12; k++) begin
+      wait_strobe(120000.0, ok);
+      if (!ok) break;
+      e_sig = afe_start + afe_offset[47];
+      wait_until_cycle(e_sig + k - 2);
+      core_reset_pulse(min_reset_ns() + k * 0.9);
+      wait_pclk(6);
+      resolve_ambiguous($sformatf("reset at row end offset %0d", k));
+      wait_rows(1, 120000.0);
+      row_end_resets++;
+    end
     check_counters("core reset sweep", 0);
     finish_readback("core reset readback");
     note($sformatf("%0d rows cut by a core reset, %0d of them against the arrival model; %0d first rows after a reset whole, %0d cut again",
                    cut_rows, cut_rows_predicted, whole_rows, whole_cut));
     if (cut_rows_predicted < 8) fail($sformatf("only %0d rows cut by a core reset were checked word by word", cut_rows_predicted));
     if (whole_rows < 16) fail($sformatf("only %0d first rows after a core reset were delivered whole", whole_rows));
+    if (row_end_resets < 12) fail($sformatf("only %0d of 12 core resets at the end of a row were placed", row_end_resets));
   endtask
 
   // TEST: APB RESET ALONE
