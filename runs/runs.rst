@@ -106,6 +106,8 @@ release_1_2, tree        clock tree       8c3427d    -0.09       -0.10      +0.0
 release_1_2, grt         global route     8c3427d    -0.24       -6.61      -0.02      0      n/a      2,181,962
 release_1_2, base        GDS              8c3427d    -0.22       -3.26      -0.08      0      0 (0)    n/a
 release_1_2, sign-off    ECO 2, sign-off  8c3427d    +0.073      0.00       +0.061     n/a    0        n/a
+bench_71bc1e7, grt       global route     8c3427d    -0.24       -6.61      -0.02      0      n/a      n/a
+bench_71bc1e7, route     detailed route   8c3427d    n/a         n/a        n/a        0      0        n/a
 ======================== ================ ========== =========== ========== ========== ====== ======== ===========
 
 Stopped runs are listed with their last figures. From route_base on, the RTL column gives the RTL's commit,
@@ -178,4 +180,7 @@ met and insertion 2.756 ns over the 2.7 ns limit. T27 ran
 the clock tree stage and all after it of b0fff4f on release_1_2_c's placement (not a clean run); its sign-off row
 passed every check but the record comparison, and every own check. release_1_2 ran ``make signoff`` in a clean
 clone of b0fff4f whose global-route stage was redone at b02fcbd and at e3dba1e (runs/release_1_2.rst); its
-sign-off row is SIGNOFF PASS with every own check passing, the release 1.2.
+sign-off row is SIGNOFF PASS with every own check passing, the release 1.2. bench_71bc1e7 ran ``make signoff`` in a clean
+clone of 71bc1e7, which changes only the bench after release 1.2; its synthesized netlist and placement had the
+hashes of release_1_2's, its global-route figures are release_1_2's, and it was stopped during the first ECO round
+for the session's time, so sign-off did not run.
