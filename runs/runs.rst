@@ -182,5 +182,5 @@ passed every check but the record comparison, and every own check. release_1_2 r
 clone of b0fff4f whose global-route stage was redone at b02fcbd and at e3dba1e (runs/release_1_2.rst); its
 sign-off row is SIGNOFF PASS with every own check passing, the release 1.2. bench_71bc1e7 ran ``make signoff`` in a clean
 clone of 71bc1e7, which changes only the bench after release 1.2; its synthesized netlist and placement had the
-hashes of release_1_2's, its global-route figures are release_1_2's, and it was stopped during the first ECO round
+hashes of release_1_2's, its global-route figures are release_1_2's, and it was stopped in the routed base's final report, before the ECO rounds,
 for the session's time, so sign-off did not run.
